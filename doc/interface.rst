@@ -1,0 +1,535 @@
+Interface
+=========
+
+This is what hodonin-roc shows at its pads and through its registers. It is
+written so that a testbench or a receiver can be built from it alone. Cycle
+counts are in cycles of ``clk`` unless another clock is named.
+
+Pads
+----
+
+There are 93 pads: 73 signal pads, 12 core supply pads and 8 I/O supply pads.
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The order
+along a side runs from the south end for the west and east sides and from the
+west end for the south and north sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+   * - west
+     - ``link_clk``, ``port0_frame``, ``port0_data[9]`` to ``port0_data[0]``,
+       VDD, VSS, VDD, VSS, ``port1_frame``, ``port1_data[9]`` to ``port1_data[0]``
+   * - south
+     - ``trigger``, ``port2_frame``, ``port2_data[9]`` to ``port2_data[0]``,
+       VDD, VSS, VDD, VSS, ``port3_frame``, ``port3_data[9]`` to ``port3_data[0]``
+   * - east
+     - ``out_data[7]`` to ``out_data[0]``, VDD, VSS, ``out_clk``, ``out_valid``,
+       ``busy``, ``out_data[15]`` to ``out_data[8]``, IOVDD, IOVSS, IOVDD, IOVSS
+   * - north
+     - ``clk``, ``rst_n``, VDD, VSS, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``test_mode``, ``scan_en``, IOVDD, IOVSS, IOVDD, IOVSS
+
+.. list-table:: Signal pads
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Timing at the pad
+     - Function
+   * - ``clk``
+     - in
+     - own
+     - 100 MHz in ``func``, 25 MHz in ``shift``
+     - core clock, and in test mode the clock of every domain
+   * - ``rst_n``
+     - in
+     - none
+     - low for at least 4 cycles of ``clk`` and 4 of ``link_clk``
+     - asynchronous reset of the whole chip, active low
+   * - ``link_clk``
+     - in
+     - own
+     - 100 MHz, asynchronous to ``clk``
+     - digitizer and trigger clock
+   * - ``portP_data[9:0]``, ``portP_frame`` (P = 0 to 3)
+     - in
+     - ``link_clk``
+     - input delay 0.5 ns to 4.5 ns
+     - one strip sample a cycle, frame high with strip 0
+   * - ``trigger``
+     - in
+     - ``link_clk``
+     - input delay 0.5 ns to 4.5 ns
+     - a rising edge requests an event
+   * - ``out_data[15:0]``
+     - out
+     - ``out_clk``
+     - valid 0 ns to 4.0 ns after the rising edge of ``out_clk``, 8 pF
+     - event data, 16 bits a cycle
+   * - ``out_valid``
+     - out
+     - ``out_clk``
+     - as ``out_data``
+     - ``out_data`` carries a beat of an event
+   * - ``busy``
+     - out
+     - ``out_clk``
+     - as ``out_data``
+     - the trigger source should stop sending
+   * - ``out_clk``
+     - out
+     - own
+     - ``clk`` forwarded, 8 pF
+     - clock for ``out_data``, ``out_valid`` and ``busy``
+   * - ``spi_sclk``
+     - in
+     - own
+     - at most 10 MHz, only while ``spi_cs_n`` is low
+     - SPI clock, mode 0
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - input delay 0 ns to 40 ns
+     - SPI select and data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - valid at most 40 ns before the rising edge of ``spi_sclk``
+     - SPI data out, changes on the falling edge
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in normal operation
+     - selects test mode
+   * - ``scan_en``
+     - in
+     - static in ``func``
+     - 0 in normal operation
+     - scan shift enable in test mode
+
+Receivers sample ``out_data``, ``out_valid`` and ``busy`` on the rising edge
+of ``out_clk``. The three outputs change after each rising edge of ``out_clk``
+and reach the pins within the output delay.
+
+In test mode (``test_mode`` at 1) the ``link_clk`` and ``spi_sclk`` domains are
+clocked from ``clk``, and every flip-flop reset follows ``rst_n`` directly. The
+eight scan inputs are ``port0_data[1:0]``, ``port1_data[1:0]``,
+``port2_data[1:0]`` and ``port3_data[1:0]`` (chain 2P+B on ``portP_data[B]``),
+and the eight scan outputs are ``out_data[7:0]`` (chain N on ``out_data[N]``).
+
+Digitizer ports
+---------------
+
+Each port carries eight strips, one 10-bit sample a ``link_clk`` cycle, in the
+order strip 0 to strip 7, without gaps. ``portP_frame`` is high in the cycle of
+strip 0 and low otherwise. The chip strip number is 8P plus the strip's place
+in the frame, so port 0 holds strips 0 to 7 and port 3 strips 24 to 31.
+
+The strip phase is taken from port 0 alone. After ``rst_n`` or a link reset,
+the chip waits for the first cycle with ``port0_frame`` high. That cycle is
+phase 0, and from then on the phase counts 0 to 7 without further reference to
+any frame bit. Until that first frame bit no time bin is written and no trigger
+is taken. A sample that arrives at phase K is stored as strip K of its port,
+whatever its own frame bit says. A port whose frame bit is high at a phase
+other than 0 sets its bit in ``STATUS.frame_error``.
+
+The eight samples of one pass of phases 0 to 7 form a time bin, and the bin is
+written to the latency buffer at the address given by its number. Time bins
+are numbered by a 10-bit count that advances when the phase passes from 7 to 0
+and wraps at 1024. The first bin after ``rst_n`` is bin 0. Only ``rst_n``
+clears the count. A link reset leaves it where it stopped, so bins that were
+written before the link reset stay at their addresses, and the bin that was
+being assembled when the link reset came is assembled again from the first
+frame bit after it.
+
+All of this is defined at the pads: a sample or frame bit belongs to the
+``link_clk`` rising edge at which it is sampled, and so does the ``trigger``
+level.
+
+Trigger
+-------
+
+A trigger is a rising edge of ``trigger`` as sampled by ``link_clk``: one cycle
+low followed by one cycle high, so rising edges are at least two cycles apart.
+Edges are numbered from 0 after ``rst_n`` and after each link reset, in a 16-bit
+count that wraps. Each trigger is stamped with the time bin and phase of the
+edge at which it was first sampled high, that is, of the samples taken at the
+same edge. Edges before the first frame bit are not
+counted.
+
+The window of a trigger holds ``WINDOW`` bins and starts at bin
+``stamp - LATENCY`` (modulo 1024). Both values are taken when the trigger
+enters the queue.
+
+A trigger is accepted when it reaches the queue, if one of the eight entries is
+free and no BIST is requested or running. Otherwise it is refused and counted
+in ``REFUSED``. An accepted trigger always produces exactly one event, unless a
+core reset or ``rst_n`` discards it. Events leave in trigger order, and each
+carries its trigger number.
+
+``busy`` is high while any of the following holds:
+
+* the queue holds 3 or more triggers,
+* the derandomizer holds more than 670 words,
+* fewer than ``LATENCY + WINDOW + 2`` bins have been written since the last
+  ``rst_n``, link reset or BIST,
+* a BIST is requested or running,
+* a core reset or link reset is in progress.
+
+A trigger source that keeps its rising edges at least two ``link_clk`` cycles
+apart and sends no new rising edge once it has sampled ``busy`` high never has
+a trigger refused for lack of a queue entry. From a rising edge at the pad to
+the resulting change of ``busy`` at its pin takes at most 10 cycles.
+
+Event format
+------------
+
+An event is a sequence of 64-bit words: a header, a summary, the peak words and
+the sample words. Each word leaves as four 16-bit beats, bits 63:48 first, with
+``out_valid`` high in each beat. Words of one event follow each other without a
+gap while the derandomizer holds them. Between events, and while the
+derandomizer is empty, ``out_valid`` is low.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - trigger number
+   * - 47:38
+     - stamp, time bin
+   * - 37:35
+     - stamp, phase
+   * - 34:29
+     - window (4 to 32)
+   * - 28:19
+     - latency
+   * - 18:13
+     - number of peak-finder lanes (16 or 32)
+   * - 12
+     - ``overwrite`` flag
+   * - 11
+     - ``unwritten`` flag
+   * - 10:0
+     - 0
+
+.. list-table:: Summary word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0
+   * - 62:32
+     - peak record of the lowest kept strip, or 0 if no strip is kept
+   * - 31:0
+     - kept mask, bit S for strip S
+
+A peak record is 31 bits: the charge in bits 30:15, the peak time in bits 14:10
+and the peak amplitude in bits 9:0. The records of the second and later kept
+strips follow in ascending strip order, two to a peak word: the earlier record
+in bits 62:32 and the later one in bits 30:0, with bits 63 and 31 at 0. A last
+peak word with one record has 0 in bits 30:0. With K kept strips there are
+``ceil((K - 1) / 2)`` peak words (none for K of 0 or 1).
+
+The sample words carry the raw 10-bit samples of the kept strips, bin by bin in
+time order and, within a bin, in ascending strip order. They are packed without
+gaps from bit 63 of the first sample word downwards: the first sample takes
+bits 63:54, the second bits 53:44, and a sample may span two words. The last
+word is filled with zeros. With K kept strips and a window of W bins there are
+``ceil(10 K W / 64)`` sample words, so an event is
+``2 + ceil((K - 1) / 2) + ceil(10 K W / 64)`` words long (2 for K of 0). An
+event with four kept strips and a 32-bin window is 24 words.
+
+Peak finding
+------------
+
+For strip S and bin I of the window (I from 0), with raw sample X, pedestal P
+and threshold T of that strip:
+
+* the corrected sample is ``Y = X - P`` when ``X > P`` and 0 otherwise,
+* the strip crosses threshold when ``Y > T`` in any bin of the window,
+* the peak amplitude is the largest Y of the window, the peak time the first I
+  at which it occurs, and the charge the sum of Y over the window.
+
+Strip S is kept when S, S - 1 or S + 1 crosses threshold (strips 0 and 31 have
+one neighbour). The pedestals and thresholds in force are those applied before
+the event's first bin is read (see Configuration during traffic).
+
+Flags
+-----
+
+``unwritten`` is set when the window's first bin had not been written since the
+last ``rst_n``, link reset or BIST at the time the trigger entered the queue.
+
+``overwrite`` is set when, at the start of the event's first pass, 864 or more
+bins have been written since the window's first bin. Such a window could be
+overwritten before its second pass ends, because a pass may wait up to 160 bins
+for the derandomizer. Every sample word of an event with neither flag holds the
+samples that arrived in its window. The samples of a flagged event are not
+defined. Each flagged event counts once in ``FLAGGED``.
+
+SPI
+---
+
+The SPI slave uses mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on
+the rising edge, and ``spi_miso`` changes on the falling edge. Bits go most
+significant first. A frame starts with the falling edge of ``spi_cs_n`` and ends
+with its rising edge.
+
+.. list-table:: Frames
+   :header-rows: 1
+
+   * - Frame
+     - Bits from the host
+     - Bits to the host
+   * - write
+     - 0, address[6:0], data[15:0] (24 bits)
+     - 0
+   * - read
+     - 1, address[6:0], eight turnaround bits (ignored), 16 bits (ignored)
+     - 0 for 16 bits, then data[15:0]
+
+A write takes effect within 8 cycles after the 24th rising edge of
+``spi_sclk``. A frame that ends before its 24th rising edge writes nothing, and
+bits after the 24th are ignored. In a read frame the register is copied in one
+``clk`` cycle during the turnaround byte, so the 16 data bits always come from
+a single cycle.
+
+.. list-table:: SPI timing
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - ``spi_sclk`` period
+     - at least 100 ns
+   * - ``spi_cs_n`` high between frames
+     - at least 50 ns
+   * - ``spi_cs_n`` falling edge to first rising edge of ``spi_sclk``
+     - at least 50 ns
+   * - last falling edge of ``spi_sclk`` to ``spi_cs_n`` rising edge
+     - at least 50 ns
+   * - ``rst_n`` release to the first ``spi_cs_n`` falling edge
+     - at least 100 ns
+
+The SPI shift register and bit counter are held in reset while ``spi_cs_n`` is
+high or ``rst_n`` is low, so the first frame after any reset is received whole.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read 0. Reads of addresses that are not
+listed return 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x52xx
+     - bits 15:8 are 0x52, bits 7:0 the number of lanes
+   * - 0x01
+     - ``CONTROL``
+     - W
+     - 0
+     - commands, see below; reads 0
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - 0x03
+     - ``LATENCY``
+     - RW
+     - 100
+     - bits 9:0, latency in bins
+   * - 0x04
+     - ``WINDOW``
+     - RW
+     - 32
+     - bits 5:0, window in bins
+   * - 0x05
+     - ``REFUSED``
+     - R
+     - 0
+     - refused triggers
+   * - 0x06
+     - ``EVENTS``
+     - R
+     - 0
+     - accepted triggers
+   * - 0x07
+     - ``FLAGGED``
+     - R
+     - 0
+     - events with a flag
+   * - 0x08
+     - ``CYCLES``
+     - R
+     - 0
+     - ``clk`` cycles since reset, bits 15:0
+   * - 0x09
+     - ``BIST_FAIL``
+     - R
+     - 0
+     - failing memories of the last BIST, see below
+   * - 0x20 + S
+     - ``PEDESTAL[S]``
+     - RW
+     - 0
+     - bits 9:0, pedestal of strip S (S = 0 to 31)
+   * - 0x40 + S
+     - ``THRESHOLD[S]``
+     - RW
+     - 1023
+     - bits 9:0, threshold of strip S
+
+The counters ``REFUSED``, ``EVENTS``, ``FLAGGED`` and ``CYCLES`` wrap at 65536.
+``rst_n`` and the ``CLEAR`` command set them to 0. ``EVENTS`` counts a trigger
+when it is accepted, and ``FLAGGED`` counts an event when its first pass
+starts.
+
+.. list-table:: CONTROL commands (write 1 to a bit; 0 does nothing)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Effect
+   * - 0
+     - ``LINK_RESET``
+     - link reset of 16 cycles
+   * - 1
+     - ``CORE_RESET``
+     - core datapath reset of 16 cycles
+   * - 2
+     - ``BIST_START``
+     - request a memory BIST; ignored while one is requested or running
+   * - 3
+     - ``CLEAR``
+     - clear the counters and the sticky bits of ``STATUS``
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``busy``
+     - the value of ``busy``
+   * - 1
+     - ``bist_active``
+     - a BIST is requested or running
+   * - 2
+     - ``bist_done``
+     - a BIST has finished since ``rst_n`` (cleared by ``BIST_START``)
+   * - 3
+     - ``bist_pass``
+     - the last BIST found no error
+   * - 4
+     - ``config_error``
+     - sticky: a ``LATENCY`` or ``WINDOW`` write was refused
+   * - 8:5
+     - ``frame_error``
+     - sticky, one bit a port: a frame bit at a phase other than 0
+   * - 9
+     - ``link_aligned``
+     - the phase has been taken from ``port0_frame`` since the last link reset
+   * - 10
+     - ``buffer_ready``
+     - at least ``LATENCY + WINDOW + 2`` bins written since the last reset or BIST
+
+``BIST_FAIL`` bits 3:0 mark the 64-bit latency memories of ports 0 to 3, bits
+7:4 the 16-bit latency memories of ports 0 to 3, and bits 9:8 the low and high
+derandomizer memories.
+
+The legal range of ``LATENCY`` is ``WINDOW + 2`` to 750, and that of ``WINDOW``
+is 4 to 32. A write to either register that would leave the pair outside these
+ranges is refused: the register keeps its value and ``config_error`` is set.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Minimum length
+   * - ``rst_n``
+     - everything, configuration to its reset values
+     - nothing
+     - 4 cycles of ``clk`` and of ``link_clk``
+   * - link reset
+     - port capture, strip phase and alignment, holding registers, trigger
+       capture and numbering, triggers not yet in the queue
+     - time-bin count, latency buffer contents, queue, configuration, counters
+     - built in, 16 cycles
+   * - core reset
+     - queue, passes, lane results, packer, derandomizer pointers, output,
+       triggers not yet in the queue
+     - configuration, counters, latency buffer contents, link domain
+     - built in, 16 cycles
+
+While ``rst_n`` is low every output is low (``out_valid``, ``busy``,
+``out_data``, ``spi_miso``) except ``out_clk``. During a core reset
+``out_valid`` is low and ``busy`` high, and an event being sent is cut off. It
+is not resumed. During a link reset no bin is written and no trigger is taken.
+Triggers that were already in the queue complete with the samples written
+before the link reset. After either reset, and after ``rst_n``, the first
+trigger that reaches the queue and the first SPI frame are handled normally.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write and read of the latency buffer in one cycle
+     - the write takes the cycle, and the read follows in the next free cycle
+   * - read of a bin that has been rewritten
+     - returns the new samples; the ``overwrite`` flag marks every event at
+       risk
+   * - overlapping windows
+     - each event gets its whole window; bins are read once for each event
+   * - two triggers in one bin
+     - two events with the same stamp bin and their own phases
+   * - trigger at a rising or falling edge of ``busy``
+     - accepted if a queue entry is free and no BIST is requested, whatever
+       ``busy`` shows
+   * - ``BIST_START`` with triggers queued or in flight
+     - triggers already accepted complete and their events are sent; later
+       triggers are refused until the BIST ends; the BIST starts once the
+       queue, the derandomizer and the output are empty
+   * - traffic during a BIST
+     - no bin is written, and triggers are refused; after the BIST the latency
+       buffer counts as unwritten and the derandomizer is empty
+   * - SPI write of ``LATENCY`` or ``WINDOW`` during a pass
+     - the pass keeps the values taken when its trigger entered the queue;
+       triggers entering the queue after the write has taken effect use the new
+       values
+   * - SPI write of ``PEDESTAL`` or ``THRESHOLD`` during a pass
+     - the value is applied in the first cycle in which no first pass is
+       running, so an event uses one set of values throughout
+   * - SPI read of a register that changes every cycle
+     - a copy from a single cycle
+   * - read and write of one derandomizer word
+     - never in one cycle; a word is written again only after the cycle in
+       which it was read
+   * - ``LINK_RESET`` and ``CORE_RESET`` in one write
+     - both resets run together
+   * - ``CORE_RESET`` during a BIST
+     - the BIST continues; it is not restarted

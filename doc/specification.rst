@@ -1,0 +1,581 @@
+Specification
+=============
+
+hodonin-roc is a 32-strip readout chip for micro-pattern gaseous detectors. Four
+digitizer ports deliver 10-bit strip samples at 100 MHz, eight strips to a port,
+so each strip is sampled at 12.5 MS/s. The chip keeps about 82 us of samples in
+eight SRAM latency buffers. A trigger selects a window of 4 to 32 samples in the
+past, a bank of peak-finder lanes measures every strip in that window, and the
+strips that crossed threshold, with their neighbours, are packed into an event.
+Events wait in a derandomizer of two SRAMs and leave on a 16-bit output with a
+forwarded clock. Configuration and the memory BIST are reached over SPI.
+
+The chip is one flat level, ``hodonin_roc``, in IHP SG13G2: a ring of 93 pads
+around a digital core with ten SRAM macros. What is seen at the pads and in the
+registers is given in the Interface document. This document gives the
+architecture, the budgets behind it, and the floorplan, clock and power plans.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns (``func``), 40 ns (``shift``)
+     - write capture, trigger queue, read arbiter, SRAMs, lanes, packer,
+       derandomizer, output, register file, BIST
+   * - ``link_clk``
+     - pad ``link_clk``
+     - 10 ns, asynchronous to ``clk``
+     - port capture, port assemblers, time-bin counter, trigger capture
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 100 ns, asynchronous, runs only while ``spi_cs_n`` is low
+     - SPI shift register and command decode
+   * - ``out_clk``
+     - port ``out_clk``, ``clk`` divided by 1
+     - 10 ns
+     - forwarded with ``out_data``, ``out_valid`` and ``busy``
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation and the memory BIST
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz from the ``clk`` pad
+
+In test mode two clock muxes (``u_link_clock_mux`` and ``u_spi_clock_mux``)
+feed ``clk`` to the link and SPI domains, and every flip-flop reset is taken
+from ``rst_n`` directly, bypassing the reset synchronizers.
+
+``out_clk`` is the ``clk`` net driven through an output pad of the same type
+as the data pads. Data, valid and busy leave from flip-flops on the rising edge
+of ``clk``, so at the pins they trail ``out_clk`` by the flip-flop's
+clock-to-output and the difference of the two pad paths. The receiver has
+4.0 ns of the 10 ns cycle for the data to settle after the edge.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - held time-bin words and bin number
+     - ``link_clk``
+     - ``clk``
+     - word-ready toggle through a two-flop synchronizer, then a qualified
+       capture; the words are held for eight link cycles
+   * - triggers
+     - ``link_clk``
+     - ``clk``
+     - four-entry FIFO with Gray pointers through two-flop synchronizers
+   * - frame errors, alignment
+     - ``link_clk``
+     - ``clk``
+     - two-flop synchronizers on static status bits
+   * - SPI write request, address and data
+     - ``spi_sclk``
+     - ``clk``
+     - request toggle through a synchronizer, qualified capture of the held
+       address and data
+   * - SPI read request and read data
+     - both ways
+     - 
+     - request toggle to ``clk``, one-cycle copy into a holding register, which
+       the SPI side loads after the turnaround byte
+   * - link and core reset requests
+     - ``clk``
+     - ``link_clk``
+     - asynchronous assertion, release through a reset synchronizer
+
+Resets
+------
+
+``rst_n`` asserts every reset at once, asynchronously, and is released through
+one reset synchronizer for each of ``clk`` and ``link_clk``. The SPI shift
+register and bit counter have no synchronizer: they are held in reset while
+``spi_cs_n`` is high or ``rst_n`` is low, and ``spi_sclk`` only runs inside a
+frame, so the first frame after any reset is received whole. The SPI request
+toggles and address holding registers follow ``rst_n`` alone.
+
+Two commands in the ``CONTROL`` register give a reset of one domain. Each is a
+request of 16 ``clk`` cycles from the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Link side
+     - Core side
+   * - ``rst_n``
+     - everything, time-bin count included
+     - everything, configuration included
+   * - link reset
+     - port capture, phase and alignment, holding registers, word-ready
+       toggle, trigger capture and numbering, FIFO write pointer; the time-bin
+       count is kept
+     - FIFO read pointer and its synchronizers, word-toggle reference and its
+       synchronizer, written-bin count; queue and configuration are kept
+   * - core reset
+     - nothing
+     - queue, passes, lane results, packer, derandomizer pointers, output; the
+       FIFO read side and the word-toggle reference follow the link side
+       instead of resetting
+
+A reset of one domain reaches the far end of every crossing that it touches.
+The link reset is asserted asynchronously in the link domain, so it acts even
+while ``link_clk`` is stopped, and the core side of the trigger FIFO and of the
+word-ready toggle is held in reset for the same 16 cycles. Both ends of each
+crossing start from zero, and the link side leaves reset through its own
+synchronizer after the core side has. A core reset does not touch the link
+domain. During it the FIFO read pointer is loaded with the synchronized write
+pointer every cycle and the toggle reference with the synchronized toggle, so
+triggers and words that arrive during the reset are dropped and nothing is read
+twice afterwards. Writes to the latency buffer continue through a core reset.
+
+The minimum length of ``rst_n`` is 4 cycles of ``clk`` and of ``link_clk``:
+the reset synchronizers are asserted asynchronously, and 4 cycles let every
+flip-flop's reset propagate and every handshake settle. The two register
+resets last 16 cycles, which covers a two-stage synchronizer at either clock
+with a 60% frequency offset. The time-bin count keeps running through a link
+reset, because pending triggers still point into the buffer and must find their
+bins unchanged.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``port_capture`` x4
+     - link
+     - registers the 11 pad inputs of a port
+   * - ``timebin_counter``
+     - link
+     - strip phase from port 0's first frame bit, 10-bit bin count, word-ready
+       toggle, frame errors
+   * - ``port_assembler`` x4
+     - link
+     - collects strips 0 to 7 of a bin into an 80-bit word and holds it for
+       eight cycles
+   * - ``trigger_capture``
+     - link
+     - rising edge, trigger number, stamp, FIFO write
+   * - ``trigger_fifo``
+     - link to core
+     - four entries with Gray pointers
+   * - ``write_capture``
+     - core
+     - toggle synchronizer, capture of the four held words, write request,
+       count of bins written since the last reset or BIST
+   * - ``trigger_queue``
+     - core
+     - eight entries, window start and flags, event order
+   * - ``read_arbiter``
+     - core
+     - one 10-bit address to all eight latency macros each cycle
+   * - ``latency_buffer`` x4
+     - core
+     - one 1024x64 and one 1024x16 macro, read data captured at the pins
+   * - ``peak_lane`` x LANES
+     - core
+     - pedestal, threshold, peak amplitude and time, charge
+   * - ``hit_select``
+     - core
+     - kept mask
+   * - ``packer``
+     - core
+     - header, summary, peak and sample words
+   * - ``derandomizer``
+     - core
+     - two two-port 1024x32 macros, pointers, occupancy
+   * - ``output_link``
+     - core
+     - 64-to-16 serializer, ``out_valid``, ``busy``
+   * - ``spi_slave``, ``spi_bridge``, ``register_file``
+     - SPI, core
+     - SPI mode 0 slave, crossing into the core, registers
+   * - ``mbist``
+     - core
+     - March C- through the macros' BIST ports
+   * - ``clock_reset``
+     - all
+     - test clock muxes, reset synchronizers, register resets
+
+Write path
+~~~~~~~~~~
+
+Every eight link cycles the four assemblers load their holding registers in
+the same cycle, at phase 7, and the counter flips the word-ready toggle. The
+core synchronizes the toggle, captures the 320 held bits and the bin number
+into a clock-gated register, and requests a write. The arbiter grants the
+write in the next cycle, ahead of any read, so a bin reaches the buffer 4 to 5
+``clk`` cycles after its last sample. The holding registers stay stable for
+eight link cycles, so the capture is safe with a frequency offset of up to 20%.
+
+Trigger path and queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rising edge of ``trigger`` is stamped with the bin and phase of the samples
+taken at the same edge and written into the trigger FIFO with its number. The
+core pops one entry a cycle. A trigger that finds a free queue entry and no
+BIST request is accepted. At entry the queue computes the window start
+(stamp minus latency, modulo 1024) and latches the window and latency, so the
+subtract never lies on the address path and later SPI writes do not change a
+pending event. It also sets the ``unwritten`` flag when the window start was
+not written since the last reset or BIST, and loads an age counter with the
+number of bins written since the window start. The age counter counts every
+later write and saturates.
+
+Passes and events
+~~~~~~~~~~~~~~~~~
+
+All eight latency macros share one address, so one read returns a whole bin of
+32 strips (320 bits). Each event is read twice.
+
+* Pass one streams the window through the lanes. It starts for the oldest
+  trigger that has not had it, once the lanes are free. At its start the queue
+  sets the ``overwrite`` flag from the age counter and hands the header to the
+  packer. With 16 lanes pass one runs twice, strips 0 to 15 and then 16 to 31.
+* When the lanes have finished, the packer writes the summary and peak words,
+  which frees the lanes for the next trigger's pass one, and starts pass two.
+* Pass two rereads the window, and the packer writes the kept strips'
+  samples. Its reads are spaced by ``ceil(10 K / 64)`` cycles for K kept
+  strips (one a cycle up to six strips, at most five), so the packer's 384-bit
+  bit queue, which sends a 64-bit word each cycle, never overflows. An event
+  with no kept strip has no pass two.
+
+Each cycle the arbiter grants a pending write first, then a read of the active
+pass two, then a read of the active pass one. It chooses among registered
+pointers only. The address register drives the eight macros directly, so the
+read address path is one mux level and the wire to the farthest macro.
+
+Pass one of the next trigger runs while the current event's pass two is still
+reading. Its header, summary and peak words are held in the packer and written
+only after the current event's last sample word, so words of two events never
+mix. The packer writes the summary and later words of an event only when the
+derandomizer has room for all of them, counted at the end of pass one, so pass
+two never waits for the derandomizer.
+
+Derandomizer and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derandomizer is a 1024-word ring of 64-bit words in two two-port macros,
+written through port A and read through port B. The read data is captured at
+the macro pins. The two-port macro has no collision logic, so a word counts as
+free only after the cycle in which it was read. The output link reads a word
+every four cycles ahead of need and sends it as four beats, bits 63:48 first.
+
+Peak lanes
+~~~~~~~~~~
+
+Lane I handles strip I, and with 16 lanes also strip I + 16 in the second half
+of pass one. Each lane holds the pedestal and threshold of its strips and
+computes the corrected sample, the threshold crossing, the peak amplitude and
+time and the charge over two pipeline stages. Pedestal and threshold writes
+reach the lanes over a narrow bus from the register file (strip, select,
+10-bit value) and are applied in the first cycle in which no pass one is
+running, so one event sees one set of values.
+
+Latency range
+-------------
+
+The latency register has a legal range, and the register file refuses a
+write that would leave it.
+
+The lower end is ``WINDOW + 2``. The youngest bin of a window is then at least
+three bins older than the trigger's own bin. Its last sample arrived at least
+16 link cycles before the trigger, and a bin reaches the buffer within 5
+``clk`` cycles, so every bin of a window has been written before pass one can
+read it.
+
+The upper end is 750. The window's first bin is the oldest, and it is
+overwritten once 1024 bins have been written after it. From the start of an
+event's pass one to the end of its pass two takes at most 1,200 cycles, or
+150 bins: the current event's pass two (at most 32 reads at a spacing of
+five and its writes, about 200 cycles), the wait for derandomizer room for
+the event (at most 177 words at four cycles a word, 708 cycles), its own
+pass two (200 cycles) and the pipelines. The ``overwrite`` flag is therefore
+set when 864 bins (1024 less 160) have been written since the first bin at the
+start of pass one, and an event without the flag is read intact. The wait from
+the trigger to its pass one must stay under 864 less the latency. A burst of
+eight four-strip triggers puts the last one about 96 bins behind the first at
+16 lanes (seven events of about 110 cycles) and 66 bins at 32 lanes, and
+750 + 96 leaves 18 bins to spare. Longer waits, as with bursts of 32-strip
+events or a full derandomizer, raise the flag instead of returning wrong data.
+
+Busy and refused triggers
+-------------------------
+
+A trigger is refused only when the queue is full or a BIST is requested. Up to
+five triggers can be on their way from the pad to the queue: the edge needs at
+most 7 cycles to reach the queue and the queue's count at most 3 more to show
+on the ``busy`` pin, and rising edges are at least two cycles apart. ``busy``
+therefore rises when the queue holds three triggers, so the five in flight
+still find entries. The other terms of ``busy`` (a derandomizer more than 670
+words full, which is 1024 less two largest events, a buffer not yet refilled
+after a reset or BIST, a BIST, a register reset) protect the latency and the
+data rather than the queue. Each event carries its trigger number, so a
+receiver matches events by number and not by counting retries.
+
+Throughput and latency budget
+-----------------------------
+
+An event with four kept strips and a 32-bin window is 24 words (header,
+summary, two peak words and 20 sample words). The output sends 16 bits a
+cycle, so it needs 96 cycles.
+
+.. list-table:: Cycles per trigger, 32-bin window, four kept strips
+   :header-rows: 1
+
+   * - Resource
+     - 32 lanes
+     - 16 lanes
+   * - reads of the latency buffer
+     - 64
+     - 96
+   * - writes in that time (one in eight cycles)
+     - 9
+     - 14
+   * - read port total
+     - 73
+     - 110
+   * - output
+     - 96
+     - 96
+   * - sustained spacing, limit
+     - 100
+     - 120
+
+At 32 lanes the output is the bottleneck with 4% margin, at 16 lanes the read
+port. The bench's sustained run offers a trigger every 100 cycles at 32 lanes
+and every 120 at 16 lanes, and must see no ``busy``.
+
+From the trigger pad to the first output beat, with an empty queue, the limit
+is 64 ``clk`` cycles at either lane count. The header does not wait for the
+lanes, so the path is: capture and FIFO write (2 link cycles), FIFO pointer
+synchronizer (2 to 3 cycles), queue entry and pass-one start (2), header write
+(1), derandomizer read and capture (2), output register (1). That is about 11
+cycles.
+
+BIST
+----
+
+``BIST_START`` starts a March C- test of all ten macros through their BIST
+ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with
+solid backgrounds, 10,240 operations a macro. The macros are tested in three
+groups so that the BIST draws less power than the workload: the four macros of
+ports 0 and 1, the four of ports 2 and 3, and the two derandomizer macros
+(written through port A and read through port B). The whole test takes about
+31,000 cycles.
+
+The kit allows no access in the cycle before or after a change of a macro's
+``*_BIST_EN``, and its Liberty has no arc to check it. The sequence is:
+
+#. ``BIST_START`` raises ``busy``, and triggers are refused from then on.
+#. The BIST waits until the queue is empty, no pass runs, and the derandomizer
+   and the output are empty.
+#. Functional access stops, held words are dropped, and every ``MEN`` and
+   ``BIST_MEN`` stays low for two cycles.
+#. ``*_BIST_EN`` rises, one idle cycle follows, and the groups are tested in
+   turn.
+#. One idle cycle, ``*_BIST_EN`` falls, one idle cycle.
+#. The derandomizer pointers are cleared, the written-bin count is set to
+   zero, and functional access resumes.
+
+Each memory wrapper asserts the one-cycle rule in simulation. Each macro's
+``*_BIST_CLK`` is joined to the net of its functional clock pin, because the
+macro switches between the two inside and the Liberty times only the
+functional one.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+     - Size (um)
+   * - 4
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - latency buffer bits 63:0 of each port
+     - 784.48 x 336.46
+   * - 4
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - latency buffer bits 79:64 of each port
+     - 236.80 x 336.46
+   * - 2
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - derandomizer bits 31:0 and 63:32
+     - 685.49 x 385.37
+
+A latency buffer holds 1024 bins of 80 ns, 81.9 us. At the slow corner the
+clock-to-output is 7.1 ns (1024x16), 7.3 ns (1024x64) and 7.5 ns (1024x32
+two-port), so every macro's read data is captured in a flip-flop beside its
+pins, and the macro clocks must not arrive later than those flip-flops'
+clocks. The address hold time at the pins is about 0.85 ns at the slow corner.
+``A_DLY`` and ``B_DLY`` are tied high.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The macros take 1.903 mm2. The standard cells are estimated at 0.70 mm2 after
+scan, clock tree and repair. At 52% utilization (cells and macros over the
+core) the core is (1.903 + 0.70) / 0.52 = 5.01 mm2, a square of 2238 um, which
+is rounded to 2240 um. The measured cell area fixes the core side at RTL
+freeze.
+
+A macro row holds a 1024x64, a 1024x16, a 1024x64 and a 1024x16 macro with
+three 40 um gaps: 784.5 + 236.8 + 784.5 + 236.8 + 120 = 2163 um. With 20 um to
+the core edge on both sides, the core side cannot fall below 2203 um whatever
+the cell area.
+
+The die adds, on each side, 50 um between the core and the pad row for the
+core ring, the 180 um pad row, the 70 um bond pad and 70 um to the seal ring:
+2240 + 2 x 370 = 2980 um. A side then has 2980 - 2 x (140 + 180) = 2340 um
+between the corner cells, room for 29 pads of 80 um against 27 on the longest
+side.
+
+Placement
+~~~~~~~~~
+
+.. list-table:: Bands, core coordinates from the southwest corner
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Contents
+   * - south row
+     - 20 to 356
+     - port 2 and port 3 macros, pins facing up
+   * - lane channel
+     - 396 to 1060
+     - port capture and assemblers, write capture, queue, arbiter, read
+       capture along both rows, lanes below their ports' macros, packer
+   * - middle row
+     - 1100 to 1436
+     - port 0 and port 1 macros, pins facing down
+   * - derandomizer channel
+     - 1476 to 1600
+     - derandomizer control, read capture and serializer
+   * - derandomizer
+     - 1600 to 1985
+     - the two two-port macros side by side at the west, pins down
+   * - north strip and east part
+     - above and east of the derandomizer
+     - register file, SPI, BIST, clock and reset near the north pads, output
+       link next to the east pads
+   * - keep-out
+     - x and y 1940 to 2240
+     - nothing but TopMetal1 and TopMetal2 supply straps
+
+The macros keep the kit's orientation (R0, or MX for pins on top), because
+their supply pins are vertical Metal4 stripes that only horizontal Metal5
+straps can cross. Both latency rows face the lane channel, so the four 80-bit
+read buses run a few hundred microns into the lanes. The raw port inputs reach
+the channel from the west along it, or through the gaps of the south row.
+
+The keep-out at the northeast corner is reserved for the next revision's
+process monitor and temperature diode. It holds no cell, macro or signal wire,
+and the supply grid crosses it on TopMetal1 and TopMetal2 only. The I/O supply
+pads take the places next to that corner, where the keep-out leaves no core
+feed.
+
+Power grid
+----------
+
+A TopMetal1 and TopMetal2 ring around the core is joined to the 12 core supply
+pads, which are the only feed points. TopMetal1 runs vertical and TopMetal2
+horizontal straps over the core, Metal1 follows the cell rows, and Metal5
+straps cross each SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``). TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs
+beside them for more than 50 um.
+
+A 1024x64 write takes 111 pJ at the typical corner. At 1.25 times 100 MHz that
+is 11.6 mA a macro, so each supply net of such a macro needs at least
+11.6 / 0.24 = 49 Via4 cuts at 60% of the Via4 limit.
+
+Power, drop and current
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak workload is a trigger every 100 cycles with four kept strips and all
+ten macros active, taken from the bench's sustained run. A first estimate is 60
+to 80 mW, about 8 mW of it for each 1024x64 macro while reading. At 1.25 times
+80 mW and 1.2 V the core draws 83 mA, 14 mA for each of the six VDD pads.
+
+.. list-table:: Limits at 1.25 times the workload's power
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+   * - static drop, each rail
+     - 2% (24 mV); 1.6% at the workload's own power
+   * - Metal1
+     - 0.6 mA/um
+   * - Metal2 to Metal5
+     - 1.2 mA/um
+   * - Via1 to Via4
+     - 0.24 mA a cut
+   * - TopVia1
+     - 0.84 mA a cut
+   * - TopMetal1
+     - 9 mA/um
+   * - TopVia2
+     - 6 mA a cut
+   * - TopMetal2
+     - 9.6 mA/um
+
+These are 60% of the technology LEF's DC limits, which allows for 15 years at
+up to 105 C junction without access.
+
+Clock trees
+-----------
+
+``clk`` enters at the north pad. Its trunk, from the pad to the level above
+the leaf buffers, is routed at double width and double spacing. Leaf clusters
+hold at most 8 sinks, the library's fanout limit. The macro clock pins
+(``A_CLK``, ``A_BIST_CLK``, ``B_CLK``, ``B_BIST_CLK``) must arrive no later
+than the flip-flops that capture their read data. ``link_clk`` is a separate
+tree from the southwest corner, balanced over the port and trigger capture
+registers within 300 ps of their mean, and ``spi_sclk`` a small tree in the
+north part.
+
+Test
+----
+
+Full scan with eight chains of balanced length, ordered by placement, with
+lockup latches where a chain changes clock branch, and no chain ending on a
+synchronizer's first stage. Chains shift at 25 MHz from the ``clk`` pad. Scan
+inputs and outputs are muxed onto the port and output pads as the Interface
+document lists. Clock gates use the test-enable cell ``sg13g2_slgcp_1``, whose
+test enable is ``scan_en``.
+
+The BIST runs at 100 MHz in ``func`` mode. The bench shows it passing, and
+the gate-level simulation runs it on the final netlist.
