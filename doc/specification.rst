@@ -138,8 +138,8 @@ request of 16 ``clk`` cycles from the register file.
    * - core reset
      - nothing
      - queue, passes, lane results, packer, derandomizer pointers, output; the
-       FIFO read side and the word-toggle reference follow the link side
-       instead of resetting
+       FIFO read side follows the link side instead of resetting, and the
+       write path keeps running
 
 A reset of one domain reaches the far end of every crossing that it touches.
 The link reset is asserted asynchronously in the link domain, so it acts even
@@ -147,10 +147,11 @@ while ``link_clk`` is stopped, and the core side of the trigger FIFO and of the
 word-ready toggle is held in reset for the same 16 cycles. Both ends of each
 crossing start from zero, and the link side leaves reset through its own
 synchronizer after the core side has. A core reset does not touch the link
-domain. During it the FIFO read pointer is loaded with the synchronized write
-pointer every cycle and the toggle reference with the synchronized toggle, so
-triggers and words that arrive during the reset are dropped and nothing is read
-twice afterwards. Writes to the latency buffer continue through a core reset.
+domain. During it the FIFO read pointer steps after the synchronized write
+pointer, one entry a cycle so that its Gray code changes one bit at a time, and
+triggers that arrive during the reset are dropped. The write capture and the
+write grant are outside the core reset, so bins keep reaching the latency
+buffer and no window loses a bin to a core reset.
 
 The minimum length of ``rst_n`` is 4 cycles of ``clk`` and of ``link_clk``:
 the reset synchronizers are asserted asynchronously, and 4 cycles let every
@@ -232,7 +233,7 @@ the same cycle, at phase 7, and the counter flips the word-ready toggle. The
 core synchronizes the toggle, captures the 320 held bits and the bin number
 into a clock-gated register, and requests a write. The arbiter grants the
 write in the next cycle, ahead of any read, so a bin reaches the buffer 4 to 5
-``clk`` cycles after its last sample. The holding registers stay stable for
+``clk`` cycles after its holding registers load. The holding registers stay stable for
 eight link cycles, so the capture is safe with a frequency offset of up to 20%.
 
 Trigger path and queue

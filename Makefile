@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/hodonin_roc.toml
+PYTHON ?= python3
+
+.PHONY: all ci function model-test model-case formal early placed-check signoff clean
+
+all: flow-detail-place
+
+include flow/flow.mk
+
+# function: lock, design description and every bench run on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+model-case:
+	$(PYTHON) tests/cases/gen_model_case.py --check
+
+# formal proof of the trigger FIFO across resets
+formal:
+	sby -f -d build/formal/trigger_pop formal/trigger_pop.sby
+
+# constraints and taps on the placed database
+early: $(FLOW_BUILD)/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/detail_place.odb --out build/signoff/early
+
+placed-check: flow-check
+
+ci: model-test model-case formal function flow-detail-place placed-check early
+
+clean: flow-clean
+	rm -rf build/signoff build/formal
