@@ -42,18 +42,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "link_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "hodonin_roc_tb",
-    "files": ["tb/hodonin_roc_tb.sv"],
+    "files": [
+      "tb/digitizer_driver.sv",
+      "tb/spi_driver.sv",
+      "tb/output_monitor.sv",
+      "tb/scoreboard.sv",
+      "tb/hodonin_roc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=overlap_busy",
+      "+test=latency_range",
+      "+test=kept_strips",
+      "+test=resets",
+      "+test=spi",
+      "+test=bist",
+      "+test=frame_offset",
+      "+test=window_change",
+      "+test=model_case"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hodonin_model.py",
@@ -65,8 +100,14 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/hodonin_roc.func.sdc", "constraints/hodonin_roc.shift.sdc"]
+    "sdc": [
+      "constraints/hodonin_roc.func.sdc",
+      "constraints/hodonin_roc.shift.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
