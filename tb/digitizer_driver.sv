@@ -280,7 +280,7 @@ module digitizer_driver (
     rst_n = 1'b1;
   endtask
 
-  function automatic int term(string word);
+  function automatic int factor(string word);
     int value;
     value = 0;
     if (word == "%i")
@@ -293,7 +293,20 @@ module digitizer_driver (
     return value;
   endfunction
 
-  // a number, a loop index or a sum of them (0x20+%i)
+  function automatic int term(string word);
+    int product;
+    int first;
+    product = 1;
+    first = 0;
+    for (int k = 0; k <= word.len(); k++)
+      if (k == word.len() || word.getc(k) == "*") begin
+        product *= factor(word.substr(first, k - 1));
+        first = k + 1;
+      end
+    return product;
+  endfunction
+
+  // a number, a loop index, or sums of their products (0x20+%i, 190+5*%i)
   function automatic int number(string word);
     int total;
     int first;

@@ -55,7 +55,7 @@ module scoreboard (
   localparam int  LATENCY_MAX = 750;
   localparam int  OVERWRITE_AGE = 864;
   localparam int  SETTLE_CYCLES = 300;
-  localparam int  CONFIG_LOOKBACK = 1200;
+  localparam int  CONFIG_SETTLE = 10;
 
   // classes of a trigger that produced no event
   localparam int  MUST = 0;
@@ -109,6 +109,11 @@ module scoreboard (
   int          version_window [$];
   logic [319:0] version_pedestal [$];
   logic [319:0] version_threshold [$];
+
+  // pedestal and threshold writes are applied in order and never undone
+  int          applied_floor;
+  real         previous_end;
+  bit          uncertain_between;
 
   // resets and BIST seen through CONTROL
   int          hazard_kind [$];
@@ -289,8 +294,10 @@ module scoreboard (
         fail({"lost accepted ", text});
       REFUSED:
         refused_since++;
-      UNCERTAIN:
+      UNCERTAIN: begin
         uncertain_since++;
+        uncertain_between = 1'b1;
+      end
       default: ;
     endcase
     if (verbose)
@@ -419,6 +426,7 @@ module scoreboard (
     int found;
     int found_epoch;
     int found_candidate;
+    bit queue_empty_before;
     string text;
     header = event_words[0];
     number = int'(header[63:48]);
@@ -477,6 +485,10 @@ module scoreboard (
     trigger_done[found] = 1'b1;
     advance_open();
     matched_count++;
+    // the queue is empty from the end of an event to the next trigger, unless an older trigger may have been taken
+    queue_empty_before = !uncertain_between && previous_end < trigger_time[found];
+    previous_end = $realtime;
+    uncertain_between = 1'b0;
     if (verbose)
       $display("%0.1f ns scoreboard: event %0d stamp %0d/%0d window %0d latency %0d flags %b%b, %0d words, trigger at %0.1f ns",
                $realtime, number, stamp_bin, stamp_phase, window, latency, overwrite, unwritten, event_length,
@@ -554,16 +566,29 @@ module scoreboard (
     begin
       int low;
       int high;
+      int used;
       logic [63:0] expected [$];
       logic [63:0] first_expected [$];
       string problem;
-      bit ok;
       longint stamp;
       stamp = bin_of(trigger_edge[found], found_epoch, found_candidate);
-      low = version_before(trigger_time[found], real'(CONFIG_LOOKBACK) * clk_period);
+
+      // with the queue empty before the trigger, every earlier write is in force for its first pass
+      low = applied_floor;
+      for (int v = 0; v < version_time.size(); v++)
+        if (version_hard[v] && version_time[v] <= trigger_time[found] && v > low)
+          low = v;
+      if (queue_empty_before) begin
+        int settled_version;
+        settled_version = version_before(trigger_time[found], real'(CONFIG_SETTLE) * clk_period);
+        if (settled_version > low)
+          low = settled_version;
+      end
+      // a write after the summary came too late for the first pass
       high = version_until(event_summary_time);
-      ok = 1'b0;
-      for (int v = high; v >= low && !ok; v--) begin
+      used = -1;
+      for (int v = low; v <= high && used < 0; v++) begin
+        bit same;
         build(found_epoch, found_candidate, stamp, latency, window, v, expected, problem);
         if (problem != "") begin
           fail($sformatf("event %0d: %s", number, problem));
@@ -571,14 +596,19 @@ module scoreboard (
         end
         if (v == version_until(trigger_time[found]) || first_expected.size() == 0)
           first_expected = expected;
-        if (expected.size() + 1 == event_length) begin
-          ok = 1'b1;
-          for (int k = 0; k < expected.size(); k++)
-            if (expected[k] !== event_words[k + 1])
-              ok = 1'b0;
-        end
+        same = expected.size() + 1 == event_length;
+        for (int k = 0; k < expected.size() && same; k++)
+          if (expected[k] !== event_words[k + 1])
+            same = 1'b0;
+        if (same)
+          used = v;
       end
-      if (!ok) begin
+      if (verbose)
+        $display("%0.1f ns scoreboard: event %0d configurations %0d to %0d, matches %0d", $realtime, number, low,
+                 high, used);
+      if (used >= 0)
+        applied_floor = used;
+      else begin
         int differing;
         int first_word;
         differing = 0;
@@ -591,8 +621,8 @@ module scoreboard (
           end
         if (first_word < 0)
           first_word = first_expected.size() + 1 < event_length ? first_expected.size() + 1 : event_length;
-        fail($sformatf("event %0d (stamp %0d/%0d, header at %0.1f ns): %0d words, expected %0d; %0d words differ, first word %0d expected %016h seen %016h",
-                       number, stamp_bin, stamp_phase, event_header_time, event_length,
+        fail($sformatf("event %0d (stamp %0d/%0d, header at %0.1f ns) matches none of configurations %0d to %0d: %0d words, expected %0d; %0d words differ, first word %0d expected %016h seen %016h",
+                       number, stamp_bin, stamp_phase, event_header_time, low, high, event_length,
                        first_expected.size() + 1, differing, first_word,
                        first_word - 1 < first_expected.size() ? first_expected[first_word - 1] : 64'h0,
                        first_word < event_length ? event_words[first_word] : 64'h0));
@@ -744,6 +774,8 @@ module scoreboard (
         epoch_start[k] = 1.0e30;
     end
     push_reset_version($realtime);
+    previous_end = $realtime;
+    uncertain_between = 1'b0;
     matched_since = 0;
     refused_since = 0;
     uncertain_since = 0;
@@ -970,8 +1002,11 @@ module scoreboard (
         if (trigger_time[i] < $realtime - real'(SETTLE_CYCLES - 40) * clk_period)
           resolve(i);
       advance_open();
-      if (first_open == trigger_done.size())
+      if (first_open == trigger_done.size()) begin
         compliant = 1'b1;
+        previous_end = $realtime;
+        uncertain_between = 1'b0;
+      end
     end
   end
 
@@ -1032,6 +1067,9 @@ module scoreboard (
     latency_cycles = 0;
     matched_count = 0;
     flagged_count = 0;
+    applied_floor = 0;
+    previous_end = 0.0;
+    uncertain_between = 1'b0;
     push_reset_version(0.0);
   end
 

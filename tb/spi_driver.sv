@@ -72,6 +72,63 @@ module spi_driver (
       $display("%0.1f ns spi error: %s", $realtime, text);
   endtask
 
+  // writable registers as last written; every read of one is compared
+  logic [9:0]  last_latency;
+  logic [5:0]  last_window;
+  logic [9:0]  last_pedestal [32];
+  logic [9:0]  last_threshold [32];
+  real         reset_fall;
+
+  task automatic reset_registers();
+    last_latency = 10'd100;
+    last_window = 6'd32;
+    for (int strip = 0; strip < 32; strip++) begin
+      last_pedestal[strip] = 10'd0;
+      last_threshold[strip] = 10'd1023;
+    end
+  endtask
+
+  initial
+    forever begin
+      @(negedge rst_n);
+      reset_fall = $realtime;
+      reset_registers();
+    end
+
+  // a frame that rst_n has touched tells nothing
+  function automatic bit untouched(real start);
+    return rst_n === 1'b1 && reset_fall < start && reset_release < start;
+  endfunction
+
+  task automatic record_write(int address, logic [15:0] data);
+    if (address == 3) begin
+      if (int'(data[9:0]) >= int'(last_window) + 2 && int'(data[9:0]) <= 750)
+        last_latency = data[9:0];
+    end else if (address == 4) begin
+      if (int'(data[5:0]) >= 4 && int'(data[5:0]) <= 32 && int'(last_latency) >= int'(data[5:0]) + 2)
+        last_window = data[5:0];
+    end else if (address >= 'h20 && address < 'h40)
+      last_pedestal[address - 'h20] = data[9:0];
+    else if (address >= 'h40 && address < 'h60)
+      last_threshold[address - 'h40] = data[9:0];
+  endtask
+
+  task automatic compare_register(int address, logic [15:0] data);
+    logic [15:0] expected;
+    if (address == 3)
+      expected = 16'(last_latency);
+    else if (address == 4)
+      expected = 16'(last_window);
+    else if (address >= 'h20 && address < 'h40)
+      expected = 16'(last_pedestal[address - 'h20]);
+    else if (address >= 'h40 && address < 'h60)
+      expected = 16'(last_threshold[address - 'h40]);
+    else
+      return;
+    if (data !== expected)
+      fail($sformatf("register %02h reads %04h, last written %04h", address, data, expected));
+  endtask
+
   // mode 0 frame, mosi changes 20 ns after a falling edge and miso is taken at the rising edge
   task automatic frame(input int length, input logic [39:0] bits, output logic [39:0] received,
                        output real rise [1:40], input bit announce = 1'b0);
@@ -108,7 +165,11 @@ module spi_driver (
   task automatic write(int address, int data, int length = 24);
     logic [39:0] received;
     real rise [1:40];
+    real start;
+    start = $realtime;
     frame(length, {1'b0, 7'(address), 16'(data), 16'h0}, received, rise, 1'b1);
+    if (length >= 24 && untouched(start))
+      record_write(address, 16'(data));
     if (verbose)
       $display("%0.1f ns spi: write %02h = %04h, 24th edge at %0.1f ns", $realtime, address, data, rise[24]);
     if (received[23:0] !== 24'h0)
@@ -118,10 +179,14 @@ module spi_driver (
   task automatic read(int address, output logic [15:0] data);
     logic [39:0] received;
     real rise [1:40];
+    real start;
+    start = $realtime;
     frame(32, {1'b1, 7'(address), 32'h0}, received, rise);
     if (received[31:16] !== 16'h0)
       fail($sformatf("miso not 0 in the first 16 bits of the read of %02h: %04h", address, received[31:16]));
     data = received[15:0];
+    if (untouched(start))
+      compare_register(address, data);
     read_address = 7'(address);
     read_data = data;
     read_first = rise[8];
@@ -131,7 +196,7 @@ module spi_driver (
       $display("%0.1f ns spi: read %02h = %04h", $realtime, address, data);
   endtask
 
-  function automatic int term(string word);
+  function automatic int factor(string word);
     int value;
     value = 0;
     if (word == "%i")
@@ -144,7 +209,20 @@ module spi_driver (
     return value;
   endfunction
 
-  // a number, a loop index or a sum of them (0x20+%i)
+  function automatic int term(string word);
+    int product;
+    int first;
+    product = 1;
+    first = 0;
+    for (int k = 0; k <= word.len(); k++)
+      if (k == word.len() || word.getc(k) == "*") begin
+        product *= factor(word.substr(first, k - 1));
+        first = k + 1;
+      end
+    return product;
+  endfunction
+
+  // a number, a loop index, or sums of their products (0x20+%i, 190+5*%i)
   function automatic int number(string word);
     int total;
     int first;
@@ -386,6 +464,8 @@ module spi_driver (
     read_first = 0.0;
     read_last = 0.0;
     reset_release = 0.0;
+    reset_fall = 0.0;
+    reset_registers();
     clear_time = 0.0;
     cycles_seen = 1'b0;
     verbose = $test$plusargs("verbose");
