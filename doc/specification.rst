@@ -578,5 +578,11 @@ inputs and outputs are muxed onto the port and output pads as the Interface
 document lists. Clock gates use the test-enable cell ``sg13g2_slgcp_1``, whose
 test enable is ``scan_en``.
 
+In scan capture (``test_mode`` 1, ``scan_en`` 0) the three domains are
+clocked from one pad through separate trees, so the paths between them, which
+``func`` treats as asynchronous, become paths of one clock. They are timed in a
+third timing run with those settings at every corner, and hold is repaired on
+them with the rest of the design.
+
 The BIST runs at 100 MHz in ``func`` mode. The bench shows it passing, and
 the gate-level simulation runs it on the final netlist.

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -36,3 +36,9 @@ sdc = ["constraints/hodonin_roc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hodonin_roc.shift.sdc"]
+
+# the 8 pF board load is inside the 30 mA pad's tables (to 15 pF) but above
+# its Liberty pin limits of 2.63 pF and 1.2 ns
+[[timing.macro_pin]]
+name = ["pad_out_data*.u_pad.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_busy.u_cell/pad"]
+reason = "board load of 8 pF on the forwarded output; the pad's delay and slew tables reach 15 pF"
