@@ -7,6 +7,8 @@ PYTHON ?= python3
 all: flow-detail-place
 
 include flow/flow.mk
+-include flow/scan.mk
+-include flow/backend.mk
 
 # function: lock, design description and every bench run on the RTL
 function:

@@ -101,8 +101,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/hodonin_roc.func.sdc",
-      "constraints/hodonin_roc.shift.sdc"
+      "constraints/hodonin_roc.func.sdc"
     ]
   },
   "goal": null,

@@ -42,3 +42,23 @@ sdc = ["constraints/hodonin_roc.shift.sdc"]
 [[timing.macro_pin]]
 name = ["pad_out_data*.u_pad.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_busy.u_cell/pad"]
 reason = "board load of 8 pF on the forwarded output; the pad's delay and slew tables reach 15 pF"
+
+# board model: every input driven by a strong buffer, every output at 8 pF
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+load_ff = 8000
+
+# scan shift at 25 MHz through the port and output pads
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 8000
+driver = "sg13g2_buf_8"

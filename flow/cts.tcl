@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir backend.tcl]
+
+read_db $backend(placed)
+read_timing func
+routing_layers
+set_dont_use $kit(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# forwarded clock
+# The out_clk pad is taken off the tree while it is built and then hung on the leaf net of the
+# output link's registers, so that clock and data leave from one point and the data trails the clock
+# by the clock-to-output at every corner.
+set forward_pin [[$block findInst u_pad_out_clk.u_cell] findITerm c2p]
+$forward_pin disconnect
+
+# clock tree
+# The library's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks and the
+# buffers on the long runs from the pads are kept 100 um apart. The trunk rule is assigned below
+# instead of by the tree builder, because timing repair stops on the builder's rules (ODB-0445).
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+detailed_placement
+
+set launch_net [[[$block findInst u_pad_out_valid.u_cell] findITerm c2p] getNet]
+foreach iterm [$launch_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set launch_register [$iterm getInst]
+  }
+}
+$forward_pin connect [[$launch_register findITerm CLK] getNet]
+puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/hodonin_roc.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $backend(reports)/cts_tree_before_repair
+
+# timing repair
+# Scan enable is freed so that the scan paths between neighbouring flip-flops get hold repair in the
+# same pass, as they do in shift mode.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $backend(setup_margin) -max_buffer_percent 10
+# With both corners loaded, the forwarded clock takes the slow corner's latency against fast data,
+# so the output link's hold reads 4 ns short here. It is left out of hold repair and judged one
+# corner at a time instead.
+set_false_path -hold -to [get_ports $backend(forwarded_outputs)]
+repair_timing -hold -hold_margin $backend(hold_margin) -max_buffer_percent 15
+unset_path_exceptions -hold -to [get_ports $backend(forwarded_outputs)]
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# trunk rule
+create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+set trunk_nets [clock_trunk_nets $block clk]
+foreach net $trunk_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
+puts "clock trunk nets: [llength $trunk_nets]"
+
+global_connect
+write_db $backend(build)/cts.odb
+
+# reports
+estimate_parasitics -placement
+report_clock_tree $backend(reports)/cts_tree
+report_stage_timing cts
+puts "cts runtime: [expr {[clock seconds] - $stage_start}] s"
