@@ -12,7 +12,7 @@ include flow/flow.mk
 
 # function: lock, design description and every bench run on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # reference model
 model-test:
@@ -35,3 +35,8 @@ ci: model-test model-case formal function flow-detail-place placed-check early
 
 clean: flow-clean
 	rm -rf build/signoff build/formal
+
+# layout picture of the placed database
+runs/placement.png: $(FLOW_BUILD)/detail_place.odb scripts/layout_picture.py
+	echo "read_db $(FLOW_BUILD)/detail_place.odb; write_def $(FLOW_BUILD)/detail_place.def" | openroad -no_init -no_splash -exit > /dev/null
+	klayout -zz -rd infile=$(FLOW_BUILD)/detail_place.def -rd outfile=$@ -r scripts/layout_picture.py

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run of the flow on the full design. Timing is at the slow corner
+(setup) and the fast corner (hold) in ``func`` mode, from the flow's own
+reports. Figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial placement
+     - detailed placement
+     - +0.32
+     - 0
+     - -0.73
+     - 0
+     - not run
+     - 647,922
+     - ``trial_placement.rst``

@@ -1,0 +1,94 @@
+# hodonin-roc
+
+hodonin-roc is a 32-strip triggered readout chip for micro-pattern gaseous
+detectors in IHP SG13G2. Four digitizer ports write 10-bit strip samples into
+eight SRAM latency buffers that hold 81.9 us of history. A trigger selects a
+window of 4 to 32 bins, 32 peak-finder lanes measure every strip, and the kept
+strips leave as packed events through a two-SRAM derandomizer on a 16-bit
+output with a forwarded clock. Configuration and a March C- memory BIST are
+reached over SPI. The chip has 93 pads around a 2240 um core with ten SRAM
+macros, and runs at 100 MHz.
+
+<img src="runs/placement.png" width="360" alt="placed hodonin-roc">
+
+The design is not signed off. It has been taken to a placed database; clock
+trees, routing, the GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | setup slack +0.32 ns with ideal clocks | trial placement |
+| hold at slow and fast | 50 ps | -0.73 ns at fast, before the clock tree and hold repair | trial placement |
+| link clock, SPI inputs and outputs | 10 ns, 100 ns | +3.39 ns, +3.39 ns | trial placement |
+| output to forwarded clock, 8 pF | 4.0 ns | +0.32 ns with ideal clocks | trial placement |
+| utilization, cells and macros over the core | 52% | 50.9% | trial placement |
+| cells | about 31,000 | 31,106 logic cells at 32 lanes (30,448 at 16) | trial placement |
+| sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench ``workload`` |
+| trigger pad to first word, empty queue | 64 cycles | 13 | bench ``workload`` |
+| peak-finder lanes | 16 to 32 | 32 | bench ``workload`` |
+| static IR drop at 1.25 times peak power | 2% a rail | not measured | none yet |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | not measured | none yet |
+| sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; mutants 24 of 30 (bar 26) | signoff run ``--only`` |
+
+The bench figures come from `signoff run signoff/hodonin_roc.toml --only
+lock,design,bench`, the placement figures from the run recorded in
+`runs/trial_placement.rst`. `LANES` is 32, the lane count whose synthesis
+comes nearest the planned 31,000 cells.
+
+## Closed and open
+
+Closed: the specification and interface, the reference model, the full RTL,
+the self-checking bench (ten runs, all passing), coverage of lines and
+branches, the SBY proof that the core never pops more triggers than were
+pushed, the floorplan, power grid and placement stages, and the constraints of
+both modes, which pass `signoff run --early` on the placed database.
+
+Open, each with its figure in `signoff/pending` or in the runs:
+
+* mutants: 24 of 30 caught against a bar of 26; the six survivors change
+  nothing that the pads show (`signoff/pending` gives the reason for each);
+* scan chains are replaced but not stitched, so the floorplan check fails its
+  scan-chain item;
+* clock trees, routing, fill, seal ring and GDS, and every sign-off check that
+  needs them (timing with parasitics, power, IR drop, DRC, LVS);
+* the project's own checks of electromigration, TopMetal2 spacing, the clock
+  trunk rule, the scan shift and the four-state reset simulation;
+* the capture-mode timing run of the design review's case S3.
+
+## Tools
+
+The project needs these tools as installed on the build machine:
+
+* `signoff`, the sign-off command, which judges every result;
+* OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`;
+* Verilator, Icarus Verilog, SBY with ABC;
+* KLayout, for the layout picture;
+* the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, with its SRAM and I/O
+  libraries;
+* Python 3 with pytest, for the reference model's tests.
+
+## Test
+
+    bash .ci/run
+
+This installs what it needs and runs `make ci`: the model's tests and its
+replay case, the SBY proof, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow from synthesis to detailed placement, the floorplan check on the
+placed database, and `signoff run --early` on it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench and its bus models |
+| `tests/cases/` | command files of the bench and the model's replay case |
+| `model/` | the Python reference model and its tests |
+| `formal/` | the SBY proof of the trigger FIFO |
+| `constraints/` | one SDC for each mode |
+| `flow/` | ORFS synthesis settings and the own OpenROAD stages |
+| `scripts/` | the floorplan check and the layout picture |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | table of runs, run records, report excerpts, pictures |
