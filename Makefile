@@ -2,9 +2,9 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/hodonin_roc.toml
 PYTHON ?= python3
 
-.PHONY: all ci function model-test model-case formal early placed-check signoff clean
+.PHONY: all ci function model-test model-case formal early signoff clean
 
-all: flow-detail-place
+all: scan-stitch
 
 include flow/flow.mk
 -include flow/scan.mk
@@ -26,12 +26,10 @@ formal:
 	sby -f -d build/formal/trigger_pop formal/trigger_pop.sby
 
 # constraints and taps on the placed database
-early: $(FLOW_BUILD)/detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/detail_place.odb --out build/signoff/early
+early: $(FLOW_BUILD)/scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb --out build/signoff/early
 
-placed-check: flow-check
-
-ci: model-test model-case formal function flow-detail-place placed-check early
+ci: model-test model-case formal function flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault early
 
 clean: flow-clean
 	rm -rf build/signoff build/formal

@@ -97,19 +97,24 @@ $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/detail_place.stamp
 flow-detail-place: $(FLOW_BUILD)/detail_place.odb
 
 # floorplan check on the placed database
-flow-check: $(FLOW_BUILD)/detail_place.odb
+flow-check: $(FLOW_BUILD)/scan_stitch.odb
 	@mkdir -p $(FLOW_BUILD)/reports
-	CHECK_ODB=$(FLOW_BUILD)/detail_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	CHECK_ODB=$(FLOW_BUILD)/scan_stitch.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 		> $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; \
 		status=$$?; cat $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
 # the same check on a copy with a rotated macro, which it must refuse
-flow-check-fault: $(FLOW_BUILD)/detail_place.odb
+flow-check-fault: $(FLOW_BUILD)/scan_stitch.odb
 	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -exit flow/fault_rotated_macro.tcl
 	CHECK_ODB=$(FLOW_BUILD)/fault_rotated_macro.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 		> $(FLOW_BUILD)/logs/check_fault.log 2>&1; \
 		status=$$?; cat $(FLOW_BUILD)/logs/check_fault.log; \
 		test $$status -ne 0 && grep -q '^FAIL macro_orientation' $(FLOW_BUILD)/logs/check_fault.log
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -exit flow/fault_broken_chain.tcl
+	CHECK_ODB=$(FLOW_BUILD)/fault_broken_chain.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(FLOW_BUILD)/logs/check_chain_fault.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|FLOORPLAN)' $(FLOW_BUILD)/logs/check_chain_fault.log; \
+		test $$status -ne 0 && grep -q '^FAIL scan_chains' $(FLOW_BUILD)/logs/check_chain_fault.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -248,10 +248,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       dict for {name members} $remaining {
         lappend candidates {*}$members
       }
-    } else {
-      set candidates [dict get $remaining $branch]
-    }
-    if {$opening} {
       set singles {}
       foreach unit $candidates {
         if {[llength $unit_flops($unit)] == 1} {
@@ -261,6 +257,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$singles ne ""} {
         set candidates $singles
       }
+    } else {
+      set candidates [dict get $remaining $branch]
     }
     set best ""
     foreach unit $candidates {
@@ -296,19 +294,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_lockups 0
   set length 0
   set was_falling 0
+  set wire [distance $scan_in_place($chain) $flop_place([lindex $chain_order($chain) 0])]
   foreach flop $chain_order($chain) {
     set inst $flop_inst($flop)
+    if {$previous ne ""} {
+      incr wire [distance $flop_place($previous) $flop_place($flop)]
+    }
     if {$previous ne "" && $flop_branch($previous) ne $flop_branch($flop)
         && !$flop_falling($previous) && !$flop_falling($flop)} {
       set name scan_chain${chain}_lockup$chain_lockups
       set latch [odb::dbInst_create $block $lockup_master $name]
-      set tie [odb::dbInst_create $block $tiehi_master ${name}_tie]
+      set tie [odb::dbInst_create $block $tiehi_master scan_tie_chain${chain}_lockup$chain_lockups]
       lassign $flop_place($previous) x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block ${name}_reset_n]
+      set tie_net [odb::dbNet_create $block [$tie getName]_high]
       [$tie findITerm $tiehi_pin] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $net
@@ -341,12 +343,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   incr lockups $chain_lockups
-  set wire [expr {([distance $scan_in_place($chain) $flop_place([lindex $chain_order($chain) 0])]
-    + [distance $flop_place([lindex $chain_order($chain) end]) $scan_out_place($chain)]) / 1000}]
-  puts [format "chain %d  %-16s %-12s length %4d  flops %4d  lockups %3d  end wires %5d um" $chain \
+  incr wire [distance $flop_place([lindex $chain_order($chain) end]) $scan_out_place($chain)]
+  set wire [expr {$wire / [$block getDbUnitsPerMicron]}]
+  puts [format "chain %d  %-16s %-12s length %4d  flops %4d  lockups %3d  wire %5d um" $chain \
     $scan_in_port($chain) $scan_out_port($chain) $length [llength $chain_order($chain)] $chain_lockups $wire]
   puts $report "chain $chain in $scan_in_port($chain) out $scan_out_port($chain) length $length\
-    flops [llength $chain_order($chain)] lockups $chain_lockups"
+    flops [llength $chain_order($chain)] lockups $chain_lockups wire_um $wire"
   foreach flop $chain_order($chain) {
     puts $report "  $flop"
   }

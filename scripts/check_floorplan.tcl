@@ -373,9 +373,137 @@ foreach inst $macros {
 item [expr {$counted == 12}] via4_pins "$counted supply pins counted on 1024x64 macros, 12 expected"
 
 # scan chains
-set chains [[$block getDft] getScanChains]
-item [expr {[llength $chains] == 8}] scan_chains \
-  [expr {[llength $chains] ? "[llength $chains] chains, 8 planned" : "not yet stitched, 8 planned"}]
+# Each chain is traced in the database from its scan-in pad through SCD pins and lockup latches, across
+# buffers that repair may have put on the chain nets, to the pad of its scan output.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
+        lappend found $inst
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_pad {net pad} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {$current eq "NULL" || [dict exists $seen [$current getId]]} {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$inst eq $pad} {
+        return 1
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc port_pad {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+set lengths {}
+set chain_problems {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_in port[expr {$chain / 2}]_data\[[expr {$chain % 2}]\]
+  set scan_out out_data\[$chain\]
+  set in_pad [port_pad $scan_in]
+  set out_pad [port_pad $scan_out]
+  if {$in_pad eq "NULL" || $out_pad eq "NULL"} {
+    lappend chain_problems "chain $chain: pad of $scan_in or $scan_out missing"
+    continue
+  }
+  set net [[$in_pad findITerm p2c] getNet]
+  set length 0
+  set last_flop {}
+  set visited {}
+  while 1 {
+    set next [chain_loads $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      lappend chain_problems "chain $chain forks after $length elements"
+      break
+    }
+    set element [lindex $next 0]
+    if {[dict exists $visited [$element getName]]} {
+      lappend chain_problems "chain $chain loops at [$element getName]"
+      break
+    }
+    dict set visited [$element getName] 1
+    if {[$element findITerm SCD] ne "NULL"} {
+      incr length
+      set last_flop [$element getName]
+    }
+    set net [[$element findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_problems "chain $chain: [$element getName] drives nothing"
+      break
+    }
+  }
+  if {![reaches_pad $net $out_pad]} {
+    lappend chain_problems "chain $chain does not end on $scan_out"
+  }
+  if {$length > 0 && [string match {*u_sync*.stage*} $last_flop]} {
+    lappend chain_problems "chain $chain ends on the synchronizer stage $last_flop"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+item [expr {[llength $chain_problems] == 0 && [llength $lengths] == 8}] scan_chains \
+  "lengths {$lengths}, problems: [expr {[llength $chain_problems] ? [join $chain_problems {; }] : {none}}]"
+item [expr {$chained == $scan_flops && $scan_flops > 0}] scan_flops_chained "$chained of $scan_flops scan flops on a chain"
+# Chains within 1% of each other shift in the same number of cycles to within 8 cycles.
+item [expr {$longest > 0 && $longest - $shortest <= $longest / 100 + 1}] scan_balance \
+  "shortest $shortest, longest $longest"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures failed)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fault", action="store_true", help="break chain 3 in a copy of the netlist")
     arguments = parser.parse_args()
+    for name in ("netlist", "chains", "work"):
+        setattr(arguments, name, getattr(arguments, name).resolve())
 
     for path in [arguments.netlist, arguments.chains, CELL_LIBERTY, *SRAM_LIBERTY]:
         if not path.is_file():

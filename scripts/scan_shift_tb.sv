@@ -49,20 +49,19 @@ module scan_shift_tb;
 
   // cycles after which the pattern reproduces itself on a chain, or -1
   function automatic int measured_length(int chain);
-    for (int delay = 0; delay < cycles / 2; delay++) begin
-      bit agrees;
-      agrees = 1;
+    int found;
+    found = -1;
+    for (int delay = 0; delay < cycles / 2 && found < 0; delay++) begin
+      int errors;
+      errors = 0;
       for (int cycle = delay; cycle < cycles; cycle++) begin
-        if (observed[chain][cycle] != pattern[chain][cycle - delay]) begin
-          agrees = 0;
-          break;
-        end
+        errors += int'(observed[chain][cycle] != pattern[chain][cycle - delay]);
       end
-      if (agrees) begin
-        return delay;
+      if (errors == 0) begin
+        found = delay;
       end
     end
-    return -1;
+    return found;
   endfunction
 
   initial begin
@@ -122,7 +121,8 @@ module scan_shift_tb;
         $display("chain %0d: %0d cycles, %0d bits out as shifted in", chain, length[chain],
                  cycles - length[chain]);
       end else begin
-        int measured = measured_length(chain);
+        int measured;
+        measured = measured_length(chain);
         failures++;
         if (measured >= 0) begin
           $display("chain %0d: shifts in %0d cycles, %0d expected", chain, measured, length[chain]);

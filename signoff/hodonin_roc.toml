@@ -62,3 +62,14 @@ input_ns = [0.5, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 8000
 driver = "sg13g2_buf_8"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chains are stitched after placement; out_data[7:0] carry the chain outputs only in test mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches where a scan chain passes to another clock branch"
