@@ -73,3 +73,49 @@ reason = "the scan chains are stitched after placement; out_data[7:0] carry the 
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches where a scan chain passes to another clock branch"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_frontend.u_port_assembler*.frame_error", "u_link_frontend.u_timebin_counter.aligned", "u_link_frontend.u_timebin_counter.word_toggle", "u_readout_core.u_trigger_fifo.read_gray", "u_readout_core.u_trigger_fifo.write_count[2]", "u_readout_core.u_trigger_fifo.write_gray", "u_spi_bridge.read_ready_toggle", "u_spi_slave.read_toggle", "u_spi_slave.write_toggle"]
+reason = "word-ready, SPI request and read-ready toggles, Gray FIFO pointers (synthesis merges the top bit of the binary write count with its Gray bit), and static link status bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_frontend.u_port_assembler*.held_word", "u_link_frontend.u_timebin_counter.held_bin"]
+reason = "held for eight link cycles and captured only after the word-ready toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout_core.u_trigger_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.address", "u_spi_slave.write_data"]
+reason = "held in the SPI domain until the next frame and captured after the write or read toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_bridge.read_holding"]
+reason = "written one cycle before the read-ready toggle and loaded into the SPI shift register only after that toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_file.link_reset_request"]
+modes = ["func"]
+reason = "the link reset request asserts the link domain's reset asynchronously, because link_clk may be stopped, and is released through a reset synchronizer on link_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.*"]
+modes = ["func"]
+reason = "rst_n asserts every reset synchronizer asynchronously and is released through them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave.*"]
+modes = ["func"]
+reason = "the SPI flops take rst_n with no synchronizer, because spi_sclk runs only inside a frame; rst_n is released at least 100 ns before the first frame, while spi_sclk is stopped"
