@@ -1,5 +1,5 @@
 set build_dir [file normalize $::env(FLOW_BUILD)]
-read_db $build_dir/detail_place.odb
+read_db $build_dir/scan_stitch.odb
 
 # turn one latency macro by 90 degrees
 foreach inst [[ord::get_db_block] getInsts] {

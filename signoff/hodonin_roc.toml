@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/backend/final.odb"
+gds = "build/backend/final.gds"
 
 # pad cells' timing views beside the core library
 [[corner]]
