@@ -42,18 +42,21 @@ Closed: the specification and interface, the reference model, the full RTL,
 the self-checking bench (ten runs, all passing), coverage of lines and
 branches, the SBY proof that the core never pops more triggers than were
 pushed, the floorplan, power grid and placement stages, and the constraints of
-both modes, which pass `signoff run --early` on the placed database.
+both modes, which pass `signoff run --early` on the placed database. Eight
+scan chains of 728 and 729 flops are stitched by placement with lockup
+latches, and the shift simulation through all eight passes on the stitched
+netlist. A four-state simulation of the synthesized netlist finds no unknown
+control output after reset. signoff's crossings check passes on the stitched
+netlist.
 
 Open, each with its figure in `signoff/pending` or in the runs:
 
 * mutants: 24 of 30 caught against a bar of 26; the six survivors change
   nothing that the pads show (`signoff/pending` gives the reason for each);
-* scan chains are replaced but not stitched, so the floorplan check fails its
-  scan-chain item;
 * clock trees, routing, fill, seal ring and GDS, and every sign-off check that
   needs them (timing with parasitics, power, IR drop, DRC, LVS);
-* the project's own checks of electromigration, TopMetal2 spacing, the clock
-  trunk rule, the scan shift and the four-state reset simulation;
+* the project's own checks of electromigration and the clock trunk rule, and
+  the scan shift and four-state simulations on the final netlist;
 * the capture-mode timing run of the design review's case S3.
 
 ## Tools
@@ -74,8 +77,10 @@ The project needs these tools as installed on the build machine:
 
 This installs what it needs and runs `make ci`: the model's tests and its
 replay case, the SBY proof, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow from synthesis to detailed placement, the floorplan check on the
-placed database, and `signoff run --early` on it.
+the flow from synthesis to scan stitching, the floorplan check on the
+stitched database (and twice on broken copies, where it must fail), the scan
+shift and four-state simulations with their fault cases, and
+`signoff run --early` on the stitched database. It takes about ten minutes.
 
 ## Layout of the repository
 
@@ -89,6 +94,6 @@ placed database, and `signoff run --early` on it.
 | `formal/` | the SBY proof of the trigger FIFO |
 | `constraints/` | one SDC for each mode |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the floorplan check, scan shift and four-state simulations, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records, report excerpts, pictures |
