@@ -38,3 +38,9 @@ clean: flow-clean
 runs/placement.png: $(FLOW_BUILD)/detail_place.odb scripts/layout_picture.py
 	echo "read_db $(FLOW_BUILD)/detail_place.odb; write_def $(FLOW_BUILD)/detail_place.def" | openroad -no_init -no_splash -exit > /dev/null
 	klayout -zz -rd infile=$(FLOW_BUILD)/detail_place.def -rd outfile=$@ -r scripts/layout_picture.py
+
+# scan capture: hold between the former clock domains, all on clk, at each corner
+capture-timing: build/backend/final.odb
+	@mkdir -p build/reports
+	CAPTURE_ODB=build/backend/final.odb openroad -no_init -no_splash -threads 4 -exit scripts/capture_timing.tcl \
+		> build/reports/capture_timing.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|CAPTURE|registers)' build/reports/capture_timing.log; exit $$status
