@@ -140,10 +140,13 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        separate trees, and the crossings between them are not timed for hold
        in either mode.
      - serious
-     - Not built yet: a capture-mode timing run (``test_mode`` 1,
-       ``scan_en`` 0, all domains on ``clk``) at every corner with hold
-       repair on those paths belongs to the scan and clock-tree stages.
-     - open
+     - A capture-mode SDC (``test_mode`` 1, ``scan_en`` 0, all domains on
+       ``clk``) and a check of hold between the former domains at both
+       corners. On the first routed database the core-to-link paths into the
+       trigger FIFO's read-pointer synchronizers miss hold by 0.772 ns (slow)
+       and 0.369 ns (fast). Hold repair in that mode is still to be added to
+       the back end, so the case stays open.
+     - ``make capture-timing`` (fails today)
    * - S4
      - While event N's pass two stalled, the next event's pass one wrote its
        header, summary and peak words between N's sample words.
