@@ -9,6 +9,7 @@ all: scan-stitch
 include flow/flow.mk
 -include flow/scan.mk
 -include flow/backend.mk
+-include flow/power.mk
 
 # function: lock, design description and every bench run on the RTL
 function:
