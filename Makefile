@@ -45,3 +45,9 @@ capture-timing: build/backend/final.odb
 	@mkdir -p build/reports
 	CAPTURE_ODB=build/backend/final.odb openroad -no_init -no_splash -threads 4 -exit scripts/capture_timing.tcl \
 		> build/reports/capture_timing.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|CAPTURE|registers)' build/reports/capture_timing.log; exit $$status
+
+# whole sign-off from a clean checkout: the command on the final database and GDS, then the project's own checks
+signoff: backend-finish
+	signoff run $(SIGNOFF_CONFIG) -j 12
+	$(MAKE) flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
+		backend-clock-check backend-clock-check-fault power-ir power-em power-em-fault capture-timing

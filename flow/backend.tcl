@@ -9,6 +9,8 @@ if {[info exists ::env(BACKEND_PLACED)]} {
 # Setup reads worse at global route than after the tree, so the tree stage repairs with margin.
 set backend(setup_margin) 0.2
 set backend(hold_margin) 0.05
+# Routing took up to 0.1 ns from the output link's hold after the tree stage, where it is balanced.
+set backend(forwarded_margin) 0.15
 
 set backend(forwarded_outputs) {out_data[*] out_valid busy}
 
@@ -79,7 +81,8 @@ proc clock_trunk_nets {block port} {
   return $trunk
 }
 
-# registers reached from the given nets through cells that match the pattern
+# registers whose data pin is reached from the given nets through cells that match the pattern; scan
+# inputs do not count
 proc capture_registers {nets pattern {depth 8}} {
   set found [dict create]
   set seen [dict create]
@@ -91,13 +94,15 @@ proc capture_registers {nets pattern {depth 8}} {
           continue
         }
         set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getId]]} {
+        set master [$inst getMaster]
+        if {[dict exists $seen [$inst getId]] && ![is_register $master]} {
           continue
         }
         dict set seen [$inst getId] 1
-        set master [$inst getMaster]
         if {[is_register $master]} {
-          dict set found [$inst getName] 1
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] 1
+          }
         } elseif {[$master isCore] && [regexp $pattern [$master getName]]} {
           lappend next {*}[output_nets $inst]
         }

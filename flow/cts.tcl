@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # forwarded clock
-# The out_clk pad is taken off the tree while it is built and then hung on the leaf net of the
-# output link's registers, so that clock and data leave from one point and the data trails the clock
-# by the clock-to-output at every corner.
+# The out_clk pad is taken off the tree while it is built and then hung on the input of the leaf
+# buffer of the output link's registers, so that clock and data leave from one branch and the data
+# trails the clock at every corner. On the leaf net itself the pad's input slowed the registers'
+# clock edge past 150 ps at the typical corner.
 set forward_pin [[$block findInst u_pad_out_clk.u_cell] findITerm c2p]
 $forward_pin disconnect
 
@@ -27,10 +28,43 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
-  -balance_levels \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
+detailed_placement
+
+# pad nets of the link and SPI clocks
+# Each runs over a millimetre from its pad to its clock mux, so buffers are put along it every
+# 400 um. The trunk below the muxes is left as built to keep its balance.
+set repeater_spacing 400.0
+set repeater_count 0
+foreach mux {u_clock_reset.u_link_clock_mux.u_cell u_clock_reset.u_spi_clock_mux.u_cell} {
+  set load [[$block findInst $mux] findITerm A0]
+  set net [$load getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  lassign [lrange [$load getAvgXY] 1 2] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+  set steps [expr {int($length / $repeater_spacing)}]
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    set location [list [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]] \
+      [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -location $location -buffer_name clock_repeater_$repeater_count
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set load [[$iterm getInst] findITerm A]
+      }
+    }
+    incr repeater_count
+  }
+}
+puts "clock pad repeaters: $repeater_count"
 detailed_placement
 
 set launch_net [[[$block findInst u_pad_out_valid.u_cell] findITerm c2p] getNet]
@@ -39,8 +73,13 @@ foreach iterm [$launch_net getITerms] {
     set launch_register [$iterm getInst]
   }
 }
-$forward_pin connect [[$launch_register findITerm CLK] getNet]
-puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
+foreach iterm [[[$launch_register findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_buffer [$iterm getInst]
+  }
+}
+$forward_pin connect [[$leaf_buffer findITerm A] getNet]
+puts "out_clk pad on [[[$leaf_buffer findITerm A] getNet] getName]"
 
 # constraints with the tree
 set ::clock_tree_built 1
@@ -51,16 +90,15 @@ report_clock_tree $backend(reports)/cts_tree_before_repair
 
 # timing repair
 # Scan enable is freed so that the scan paths between neighbouring flip-flops get hold repair in the
-# same pass, as they do in shift mode.
+# same pass, as they do in shift mode. With both corners loaded the forwarded clock takes the slow
+# corner's latency against fast data, so the output link is left out here and repaired one corner at
+# a time afterwards.
 unset_case_analysis [get_ports scan_en]
+set_false_path -to [get_ports $backend(forwarded_outputs)]
 repair_design
 repair_timing -setup -setup_margin $backend(setup_margin) -max_buffer_percent 10
-# With both corners loaded, the forwarded clock takes the slow corner's latency against fast data,
-# so the output link's hold reads 4 ns short here. It is left out of hold repair and judged one
-# corner at a time instead.
-set_false_path -hold -to [get_ports $backend(forwarded_outputs)]
 repair_timing -hold -hold_margin $backend(hold_margin) -max_buffer_percent 15
-unset_path_exceptions -hold -to [get_ports $backend(forwarded_outputs)]
+unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

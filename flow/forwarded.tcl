@@ -27,9 +27,10 @@ foreach port [get_ports $backend(forwarded_outputs)] {
       set pad [$iterm getInst]
     }
   }
-  for {set step 0} {$step < 4 && [get_property $port slack_min] < $backend(hold_margin)} {incr step} {
+  for {set step 0} {$step < 4 && [get_property $port slack_min] < $backend(forwarded_margin)} {incr step} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[[$pad findITerm c2p] getNet] getName] \
       -load_pins [get_pins [$pad getName]/c2p] -buffer_name forward_delay_$delay_count
+    set_dont_touch [get_cells forward_delay_$delay_count]
     incr delay_count
   }
 }

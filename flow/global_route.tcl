@@ -64,11 +64,11 @@ global_route -congestion_report_file $backend(reports)/global_route_congestion.r
 estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 unset_case_analysis [get_ports scan_en]
+set_false_path -to [get_ports $backend(forwarded_outputs)]
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_buffer_percent 5
-set_false_path -hold -to [get_ports $backend(forwarded_outputs)]
 repair_timing -hold -hold_margin $backend(hold_margin) -max_buffer_percent 10
-unset_path_exceptions -hold -to [get_ports $backend(forwarded_outputs)]
+unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

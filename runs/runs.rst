@@ -26,3 +26,12 @@ reports. Figures before the clock tree use ideal clocks.
      - not run
      - 647,922
      - ``trial_placement.rst``
+   * - first sign-off
+     - GDS, sealed and filled
+     - +0.375 (func), -0.949 (shift)
+     - see record
+     - -0.059 (func), -2.72 (shift)
+     - 0
+     - see record
+     - 755,090
+     - ``first_signoff.rst``

@@ -206,6 +206,8 @@ while {[llength $queue]} {
 
 set worst 0.0
 set worst_pin ""
+set worst_sink 0.0
+set worst_sink_pin ""
 set over {}
 foreach pin_name [dict keys $pins] {
   set pin [get_pins -quiet $pin_name]
@@ -217,11 +219,16 @@ foreach pin_name [dict keys $pins] {
     set worst $slew
     set worst_pin $pin_name
   }
+  if {[regexp {/(A_|B_)?(BIST_)?CLK$} $pin_name] && $slew > $worst_sink} {
+    set worst_sink $slew
+    set worst_sink_pin $pin_name
+  }
   if {$limit ne "" && $slew > $limit} {
     lappend over [list $pin_name $slew]
   }
 }
-set summary [format "%d clock pins, worst %.3f ns at %s, parasitics %s" [dict size $pins] $worst $worst_pin $parasitics]
+set summary [format "%d clock pins, worst %.3f ns at %s, worst register or macro clock pin %.3f ns at %s, parasitics %s" \
+  [dict size $pins] $worst $worst_pin $worst_sink $worst_sink_pin $parasitics]
 if {[dict size $pins] == 0} {
   report_item FAIL $name "no clock pin found from the clock sources"
 } elseif {$limit eq ""} {

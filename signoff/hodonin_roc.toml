@@ -40,8 +40,8 @@ sdc = ["constraints/hodonin_roc.shift.sdc"]
 # the 8 pF board load is inside the 30 mA pad's tables (to 15 pF) but above
 # its Liberty pin limits of 2.63 pF and 1.2 ns
 [[timing.macro_pin]]
-name = ["pad_out_data*.u_pad.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_busy.u_cell/pad"]
-reason = "board load of 8 pF on the forwarded output; the pad's delay and slew tables reach 15 pF"
+name = ["pad_out_data*.u_pad.u_cell/pad", "u_pad_out_clk.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_busy.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
+reason = "board load of 8 pF on the forwarded output and on spi_miso; the pad's delay and slew tables reach 15 pF"
 
 # board model: every input driven by a strong buffer, every output at 8 pF
 [[timing.port]]

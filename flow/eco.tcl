@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir backend.tcl]
+
+read_db $backend(build)/route.odb
+set ::clock_tree_built 1
+read_timing func
+set_propagated_clock [all_clocks]
+routing_layers
+set_dont_use $kit(DONT_USE_CELLS)
+set stage_start [clock seconds]
+
+proc read_parasitics {name} {
+  read_spef -corner slow $::backend(build)/$name.spef
+  read_spef -corner fast $::backend(build)/$name.spef
+}
+
+# The output pads' own pins carry the board load, which passes on their tables, so they are not counted.
+proc electrical_violations {} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::backend(build)/electrical.tmp
+  set stream [open $::backend(build)/electrical.tmp]
+  set found [lsearch -all -inline -regexp [split [read $stream] "\n"] {VIOLATED}]
+  close $stream
+  file delete $::backend(build)/electrical.tmp
+  return [lsearch -all -inline -not -regexp $found {u_cell/pad\s}]
+}
+
+# The forwarded outputs are judged one corner at a time, so they are left out of this count and of
+# the repairs below.
+proc open_items {} {
+  set_false_path -to [get_ports $::backend(forwarded_outputs)]
+  set items [dict create \
+    setup [expr {[sta::worst_slack_cmd max] < 0}] \
+    hold [expr {[sta::worst_slack_cmd min] < 0}] \
+    electrical [llength [electrical_violations]] \
+    antenna [expr {[check_antennas] > 0}]]
+  unset_path_exceptions -to [get_ports $::backend(forwarded_outputs)]
+  return $items
+}
+
+read_parasitics route
+report_stage_timing eco_before
+set items [open_items]
+puts "open before the ECO: $items"
+
+# repair round
+# Cells move only where repair adds or resizes them.
+if {[tcl::mathop::+ {*}[dict values $items]]} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  set_false_path -to [get_ports $backend(forwarded_outputs)]
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  repair_timing -setup -setup_margin 0.02 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+  set_case_analysis 0 [get_ports scan_en]
+  unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+
+  global_route -end_incremental -congestion_report_file $backend(reports)/eco_congestion.rpt
+
+  # Every signal wire is removed and the nets are routed again on their guides. Routing only the
+  # touched nets stopped on wires and pins that the repair had not touched (DRT-1010, DRT-1231),
+  # again on other nets after each retry.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $backend(reports)/eco_antennas.txt
+}
+
+global_connect
+write_db $backend(build)/eco.odb
+
+# Extraction drops the router's patches from the database in memory, so it follows the write.
+define_process_corner -ext_model_index 0 rc
+extract_parasitics -ext_model_file $kit(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $backend(build)/eco.spef
+read_parasitics eco
+puts "open after the ECO: [open_items]"
+
+# reports
+report_stage_timing eco
+puts "eco runtime: [expr {[clock seconds] - $stage_start}] s"

@@ -11,30 +11,30 @@ macros, and runs at 100 MHz.
 
 <img src="runs/placement.png" width="360" alt="placed hodonin-roc">
 
-The design is not signed off. It has been taken to a placed database; clock
-trees, routing, the GDS and the full sign-off run are still to come.
+The design is not signed off. It has been taken to a sealed and filled GDS and
+through one sign-off run, whose misses stand in `signoff/pending` and are the
+next closure work.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | setup slack +0.32 ns with ideal clocks | trial placement |
-| hold at slow and fast | 50 ps | -0.73 ns at fast, before the clock tree and hold repair | trial placement |
-| link clock, SPI inputs and outputs | 10 ns, 100 ns | +3.39 ns, +3.39 ns | trial placement |
-| output to forwarded clock, 8 pF | 4.0 ns | +0.32 ns with ideal clocks | trial placement |
-| utilization, cells and macros over the core | 52% | 50.9% | trial placement |
-| cells | about 31,000 | 31,106 logic cells at 32 lanes (30,448 at 16) | trial placement |
-| sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench ``workload`` |
-| trigger pad to first word, empty queue | 64 cycles | 13 | bench ``workload`` |
-| peak-finder lanes | 16 to 32 | 32 | bench ``workload`` |
-| static IR drop at 1.25 times peak power | 2% a rail | not measured | none yet |
-| current density at 1.25 times peak power | 60% of the LEF's DC limit | not measured | none yet |
-| sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; mutants 24 of 30 (bar 26) | signoff run ``--only`` |
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.375 ns (clk group +0.99 ns) | first sign-off |
+| hold at slow and fast, 50 ps uncertainty | no negative slack | func: +0.029 ns slow, -0.059 ns fast (output pads); shift: -2.72 ns (scan inputs) | first sign-off |
+| output to forwarded clock, 8 pF | 4.0 ns | setup met (out_clk group +3.16 ns); hold -0.059 ns at fast | first sign-off |
+| utilization, cells and macros over the core | 52% | 50.9% placed, 53.0% final | trial placement, first sign-off |
+| cells | about 31,000 | 31,095 logic cells at 32 lanes (30,448 at 16) | first sign-off, trial placement |
+| static IR drop at 1.25 times peak power | 2% a rail (1.6% at peak) | 0.26% VDD, 0.18% VSS at 90.07 mW | first sign-off |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | worst 74% of the limit on Metal1 (0.446 of 0.6 mA/um) | `make power-em` on the first sign-off |
+| sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench `workload` |
+| trigger pad to first word, empty queue | 64 cycles | 13 | bench `workload` |
+| peak-finder lanes | 16 to 32 | 32 | bench `workload` |
+| BIST and scan shift on the final netlist | pass | BIST passes in gate simulation; shift passes on the stitched netlist | first sign-off, `make scan-shift-sim` |
+| sign-off | SIGNOFF PASS | not reached: slack, clocks, electrical, routing and mutants open | first sign-off |
 
-The bench figures come from `signoff run signoff/hodonin_roc.toml --only
-lock,design,bench`, the placement figures from the run recorded in
-`runs/trial_placement.rst`. `LANES` is 32, the lane count whose synthesis
-comes nearest the planned 31,000 cells.
+The figures come from `runs/first_signoff.rst` and `runs/trial_placement.rst`
+and the bench runs of `signoff run`. `LANES` is 32, the lane count whose
+synthesis comes nearest the planned 31,000 cells.
 
 ## Closed and open
 
