@@ -49,15 +49,24 @@ netlist. A four-state simulation of the synthesized netlist finds no unknown
 control output after reset. signoff's crossings check passes on the stitched
 netlist.
 
-Open, each with its figure in `signoff/pending` or in the runs:
+On the final database LVS, gate-level simulation (the BIST and the sustained
+workload included), equivalence, the RTL match, crossings, structure, antenna,
+grid, IR drop and power pass in signoff, and the project's own
+electromigration check and clock-trunk check pass.
 
+Open, each with its figure in `signoff/pending`:
+
+* slack: hold on the scan inputs in shift mode (-2.72 ns at slow), 59 ps of
+  output hold at the fast corner, and `spi_miso` setup in shift mode;
+* clocks: 196 ps clock slew at four output flops, port-register skew in shift
+  mode;
+* electrical: slew and capacitance on 51 pins;
+* routing: the TopMetal2 connections between signal pads and bond pads;
 * mutants: 24 of 30 caught against a bar of 26; the six survivors change
-  nothing that the pads show (`signoff/pending` gives the reason for each);
-* clock trees, routing, fill, seal ring and GDS, and every sign-off check that
-  needs them (timing with parasitics, power, IR drop, DRC, LVS);
-* the project's own checks of electromigration and the clock trunk rule, and
-  the scan shift and four-state simulations on the final netlist;
-* the capture-mode timing run of the design review's case S3.
+  nothing that the pads show;
+* the capture-mode hold of the design review's case S3 (`make
+  capture-timing`, -0.77 ns);
+* RTL freeze is not declared yet.
 
 ## Tools
 
