@@ -42,6 +42,13 @@ Results
    * - mutants
      - 24 of 30 (bar 26), control 19 of 20
 
+LVS passed (26 of 26 items, 1,187 s). KLayout's DRC found 1,114 markers in
+the metal deck, every one ``Pad.fR`` (metal fill within the ring that must stay
+clear around each bond pad: 619 on Metal2, 93 to 123 on each of Metal3 to
+TopMetal2), and 14 ``MxFil.h`` markers in the density deck. The front-end,
+well and four of the five extra decks were clean; the fifth had run for over
+35 minutes on one core and had not finished when this record was written.
+
 Failing checks, from the tool's own lines::
 
     FAIL  slack        33 of 39 items passed, 66 s
@@ -64,7 +71,9 @@ chain sits behind a gated branch of the clk tree with 3.9 ns of insertion,
 while the tester's minimum input delay is 0.5 ns. The ECO repaired hold in
 ``func`` mode only, so these paths were never repaired; the next ECO loads the
 shift SDC as a second scene. The output hold miss of 59 ps is the forwarded
-clock against the data flops at the fast corner. The 73 nets above Metal5 are
+clock against the data flops at the fast corner. The DRC markers come from the tiled fill, which keeps out of the
+core's keep-out and the macros but not out of the ring around each bond pad.
+The 73 nets above Metal5 are
 the TopMetal2 connections between signal pads and their bond pads, which the
 bond-pad placement draws. The same scan capture check that the design review
 asked for (``make capture-timing``) misses hold by 0.77 ns on the core-to-link

@@ -32,6 +32,6 @@ reports. Figures before the clock tree use ideal clocks.
      - see record
      - -0.059 (func), -2.72 (shift)
      - 0
-     - see record
+     - 1,128 (one deck unfinished)
      - 755,090
      - ``first_signoff.rst``

@@ -49,7 +49,7 @@ netlist. A four-state simulation of the synthesized netlist finds no unknown
 control output after reset. signoff's crossings check passes on the stitched
 netlist.
 
-On the final database LVS, gate-level simulation (the BIST and the sustained
+On the final database and GDS, LVS, gate-level simulation (the BIST and the sustained
 workload included), equivalence, the RTL match, crossings, structure, antenna,
 grid, IR drop and power pass in signoff, and the project's own
 electromigration check and clock-trunk check pass.
@@ -62,6 +62,8 @@ Open, each with its figure in `signoff/pending`:
   mode;
 * electrical: slew and capacitance on 51 pins;
 * routing: the TopMetal2 connections between signal pads and bond pads;
+* DRC: 1,114 `Pad.fR` markers where metal fill comes too close to the bond
+  pads, and 14 fill markers in the density deck;
 * mutants: 24 of 30 caught against a bar of 26; the six survivors change
   nothing that the pads show;
 * the capture-mode hold of the design review's case S3 (`make
