@@ -9,10 +9,9 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # forwarded clock
-# The out_clk pad is taken off the tree while it is built and then hung on the input of the leaf
-# buffer of the output link's registers, so that clock and data leave from one branch and the data
-# trails the clock at every corner. On the leaf net itself the pad's input slowed the registers'
-# clock edge past 150 ps at the typical corner.
+# The out_clk pad is taken off the tree while it is built and then hung on the leaf net of the
+# output link's registers, so that clock and data leave from one point and the data trails the clock
+# by the clock-to-output at every corner.
 set forward_pin [[$block findInst u_pad_out_clk.u_cell] findITerm c2p]
 $forward_pin disconnect
 
@@ -73,13 +72,8 @@ foreach iterm [$launch_net getITerms] {
     set launch_register [$iterm getInst]
   }
 }
-foreach iterm [[[$launch_register findITerm CLK] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_buffer [$iterm getInst]
-  }
-}
-$forward_pin connect [[$leaf_buffer findITerm A] getNet]
-puts "out_clk pad on [[[$leaf_buffer findITerm A] getNet] getName]"
+$forward_pin connect [[$launch_register findITerm CLK] getNet]
+puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
 
 # constraints with the tree
 set ::clock_tree_built 1

@@ -29,7 +29,7 @@ reports. Figures before the clock tree use ideal clocks.
    * - first sign-off
      - GDS, sealed and filled
      - +0.375 (func), -0.949 (shift)
-     - see record
+     - 0 (func), -0.949 (shift)
      - -0.059 (func), -2.72 (shift)
      - 0
      - 1,128 (one deck unfinished)
