@@ -48,6 +48,10 @@ clear around each bond pad: 619 on Metal2, 93 to 123 on each of Metal3 to
 TopMetal2), and 14 ``MxFil.h`` markers in the density deck. The front-end,
 well and four of the five extra decks were clean; the fifth had run for over
 35 minutes on one core and had not finished when this record was written.
+These markers are of the GDS streamed at 10:24; the fill was rerun afterwards
+with a 0.42 um clearance, which the kit's density deck alone took from 14 to
+3 local-window misses (Metal2 at 22.8% and 21.1%, Metal3 at 23.9%, over the
+middle macro row). That GDS has not been through signoff.
 
 Failing checks, from the tool's own lines::
 
