@@ -50,4 +50,5 @@ capture-timing: build/backend/final.odb
 signoff: backend-finish
 	signoff run $(SIGNOFF_CONFIG) -j 12
 	$(MAKE) flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
-		backend-clock-check backend-clock-check-fault power-ir power-em power-em-fault capture-timing
+		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
+		power-ir power-em power-em-fault capture-timing

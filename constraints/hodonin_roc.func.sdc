@@ -39,6 +39,12 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 # board loads, in the Liberty unit of pF
 set_load 8.0 [get_ports {out_data[*] out_valid busy out_clk spi_miso}]
 
+# design limits
+# The output pads' Liberty pin limits (2.63 pF, 1.2 ns) lie below any board load, so the pads are held
+# to their delay tables instead, which reach 15 pF and 2.5 ns.
+set_max_capacitance 15.0 [current_design]
+set_max_transition 2.5 [current_design]
+
 # digitizer ports and trigger
 set digitizer_inputs [get_ports {port*_data[*] port*_frame trigger}]
 set_input_delay -clock link_clk -max 4.5 $digitizer_inputs

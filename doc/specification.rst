@@ -568,6 +568,20 @@ tree from the southwest corner, balanced over the port and trigger capture
 registers within 300 ps of their mean, and ``spi_sclk`` a small tree in the
 north part.
 
+The two clock muxes stand near the middle of the core. Both their inputs, the
+``link_clk`` or ``spi_sclk`` pad net and the ``clk`` pad net for test mode,
+are buffered every 400 um from the pad, so in test mode the link and SPI
+registers see about the insertion delay of the core registers and not a full
+core leaf on top of their own tree. A register that lies more than 200 um from
+the tree buffer that drives it gets a buffer of its own beside it, which keeps
+the clock slew within 150 ps at the typical corner on the east output
+registers.
+
+``out_clk`` is taken from the leaf net of the ``out_valid`` register. Delay
+cells after each output register are added one corner at a time until the
+output hold at the pad exceeds 0.3 ns, because routing took up to 0.2 ns of
+that margin after the tree stage.
+
 Test
 ----
 

@@ -18,15 +18,16 @@ define backend_run
 endef
 
 .PHONY: backend-cts backend-global-route backend-route backend-eco backend-finish backend-timing \
-	backend-clock-check backend-clock-check-fault backend-clean
+	backend-clock-check backend-clock-check-fault backend-floorplan-check backend-scan-shift backend-clean
 
 # clock trees, timing repair in both modes, then the output link's hold one corner at a time
-$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/shift_hold.tcl flow/forwarded.tcl $(BACKEND_COMMON) FORCE
+$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/test_repair.tcl flow/forwarded.tcl constraints/hodonin_roc.capture.sdc $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(BACKEND_BUILD)/cts.odb: $(BACKEND_BUILD)/cts.stamp
 	$(call backend_run,flow/cts.tcl,,cts)
-	$(call backend_run,flow/shift_hold.tcl,TIMING_STAGE=cts,cts_shift_hold)
+	$(call backend_run,flow/test_repair.tcl,TIMING_STAGE=cts TIMING_MODE=shift,cts_shift)
+	$(call backend_run,flow/test_repair.tcl,TIMING_STAGE=cts TIMING_MODE=capture,cts_capture)
 	$(call backend_run,flow/forwarded.tcl,TIMING_STAGE=cts TIMING_CORNER=fast,cts_forwarded_fast)
 	$(call backend_run,flow/forwarded.tcl,TIMING_STAGE=cts TIMING_CORNER=slow,cts_forwarded_slow)
 
@@ -111,6 +112,17 @@ backend-clock-check-fault: $(BACKEND_BUILD)/cts.odb
 		status=$$?; cat $(BACKEND_BUILD)/logs/check_clock_tree_fault.log; \
 		test $$status -ne 0 && grep -q '^FAIL trunk_rule' $(BACKEND_BUILD)/logs/check_clock_tree_fault.log \
 		&& grep -q '^FAIL clock_slew/func/slow' $(BACKEND_BUILD)/logs/check_clock_tree_fault.log
+
+# floorplan, keep-out, TopMetal2 spacing and chain check on the final database
+backend-floorplan-check: $(BACKEND_BUILD)/final.gds
+	CHECK_ODB=$(BACKEND_BUILD)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(BACKEND_BUILD)/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -v '^PASS via4_u' $(BACKEND_BUILD)/reports/check_floorplan.txt; exit $$status
+
+# shift through all eight chains of the final netlist
+backend-scan-shift: $(BACKEND_BUILD)/final.gds
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_BUILD)/final.v --chains build/scan/chains.txt \
+		--threads 3 --work $(BACKEND_BUILD)/shift_sim
 
 backend-clean:
 	rm -rf $(BACKEND_BUILD)

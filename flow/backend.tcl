@@ -9,8 +9,14 @@ if {[info exists ::env(BACKEND_PLACED)]} {
 # Setup reads worse at global route than after the tree, so the tree stage repairs with margin.
 set backend(setup_margin) 0.2
 set backend(hold_margin) 0.05
-# Routing took up to 0.1 ns from the output link's hold after the tree stage, where it is balanced.
-set backend(forwarded_margin) 0.15
+set backend(test_hold_margin) 0.1
+# Routing took up to 0.2 ns from the test-mode hold of the port inputs, which is repaired only here.
+set backend(test_port_hold_margin) 0.3
+# Routing took up to 0.2 ns from the output link's hold after the tree stage, where it is balanced.
+set backend(forwarded_margin) 0.3
+# Routed nets of over 400 um read up to twice the estimated slew, so repair keeps a margin.
+set backend(slew_margin) 30
+set backend(cap_margin) 20
 
 set backend(forwarded_outputs) {out_data[*] out_valid busy}
 

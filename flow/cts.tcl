@@ -32,38 +32,45 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 detailed_placement
 
-# pad nets of the link and SPI clocks
-# Each runs over a millimetre from its pad to its clock mux, so buffers are put along it every
-# 400 um. The trunk below the muxes is left as built to keep its balance.
+# clock mux inputs
+# The link and SPI pad nets run over a millimetre to their clock muxes, so buffers are put along them
+# every 400 um. The muxes' test inputs are taken off the leaves of the core tree and fed from the clk
+# pad in the same way, since a leaf's full insertion delay on top of the link tree put the link port
+# registers 1.4 ns after the core's in shift mode. The trunk below the muxes is left as built.
 set repeater_spacing 400.0
 set repeater_count 0
+set clock_root [pad_input_net $block clk]
 foreach mux {u_clock_reset.u_link_clock_mux.u_cell u_clock_reset.u_spi_clock_mux.u_cell} {
-  set load [[$block findInst $mux] findITerm A0]
-  set net [$load getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
-  lassign [lrange [$load getAvgXY] 1 2] x1 y1
-  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
-  set steps [expr {int($length / $repeater_spacing)}]
-  for {set step $steps} {$step >= 1} {incr step -1} {
-    set fraction [expr {double($step) / ($steps + 1)}]
-    set location [list [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]] \
-      [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-      -location $location -buffer_name clock_repeater_$repeater_count
+  set test_input [[$block findInst $mux] findITerm A1]
+  $test_input disconnect
+  $test_input connect $clock_root
+  foreach pin {A0 A1} {
+    set load [[$block findInst $mux] findITerm $pin]
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set load [[$iterm getInst] findITerm A]
+        set driver $iterm
       }
     }
-    incr repeater_count
+    lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+    lassign [lrange [$load getAvgXY] 1 2] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    set steps [expr {int($length / $repeater_spacing)}]
+    for {set step $steps} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / ($steps + 1)}]
+      set location [list [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]] \
+        [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location $location -buffer_name clock_repeater_$repeater_count
+      foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set load [[$iterm getInst] findITerm A]
+        }
+      }
+      incr repeater_count
+    }
   }
 }
-puts "clock pad repeaters: $repeater_count"
+puts "clock mux repeaters: $repeater_count"
 detailed_placement
 
 set launch_net [[[$block findInst u_pad_out_valid.u_cell] findITerm c2p] getNet]
@@ -74,6 +81,57 @@ foreach iterm [$launch_net getITerms] {
 }
 $forward_pin connect [[$launch_register findITerm CLK] getNet]
 puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
+
+# distant sinks
+# Some upper tree nets reach registers far from their buffer, the output link's along the east pads
+# among them, and their clock slew rose to 196 ps. Each such group gets a buffer of its own.
+set sink_distance 200.0
+set far_count 0
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N} && [$iterm getNet] ne "NULL"} {
+      dict set clock_nets [[$iterm getNet] getId] [$iterm getNet]
+    }
+  }
+}
+foreach net [dict values $clock_nets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  set far {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_register [[$iterm getInst] getMaster]]} {
+      continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) > $sink_distance} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set x_sum [expr {$x_sum + $x1}]
+      set y_sum [expr {$y_sum + $y1}]
+    }
+  }
+  if {[llength $far]} {
+    set location [list [ord::dbu_to_microns [expr {round($x_sum / [llength $far])}]] \
+      [ord::dbu_to_microns [expr {round($y_sum / [llength $far])}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location -buffer_name clock_far_$far_count
+    incr far_count
+  }
+}
+puts "distant sink buffers: $far_count"
+detailed_placement
 
 # constraints with the tree
 set ::clock_tree_built 1
@@ -89,7 +147,7 @@ report_clock_tree $backend(reports)/cts_tree_before_repair
 # a time afterwards.
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $backend(forwarded_outputs)]
-repair_design
+repair_design -slew_margin $backend(slew_margin) -cap_margin $backend(cap_margin)
 repair_timing -setup -setup_margin $backend(setup_margin) -max_buffer_percent 10
 repair_timing -hold -hold_margin $backend(hold_margin) -max_buffer_percent 15
 unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]

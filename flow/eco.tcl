@@ -46,24 +46,59 @@ puts "open before the ECO: $items"
 # Cells move only where repair adds or resizes them.
 if {[tcl::mathop::+ {*}[dict values $items]]} {
   set block [ord::get_db_block]
-  set fixed {}
+  set fixed [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend fixed $inst
+      dict set fixed [$inst getName] [[$inst getMaster] getName]
     }
   }
   global_route -start_incremental
+
+  # macro inputs
+  # The SRAMs' BIST pins allow 0.6 ns of slew, which a shared net can pass when estimated and miss
+  # when routed. Each such pin gets a buffer of its own beside it.
+  set macro_pins {}
+  foreach line [electrical_violations] {
+    if {[string match *u_macro/* [lindex $line 0]]} {
+      lappend macro_pins [lindex $line 0]
+    }
+  }
+  set macro_buffers 0
+  foreach pin [lsort -unique $macro_pins] {
+    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_input_$macro_buffers
+    incr macro_buffers
+  }
+  puts "macro input buffers: $macro_buffers"
+
   set_false_path -to [get_ports $backend(forwarded_outputs)]
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin $backend(slew_margin) -cap_margin $backend(cap_margin)
   repair_timing -setup -setup_margin 0.02 -max_buffer_percent 2
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
   set_case_analysis 0 [get_ports scan_en]
   unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
+
+  # Resized cells are freed again, or the larger ones would stay on top of their neighbours.
+  dict for {name master} $fixed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
+  check_placement -verbose
+  dict for {name master} $fixed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   global_route -end_incremental -congestion_report_file $backend(reports)/eco_congestion.rpt

@@ -10,8 +10,30 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# fill blockages for the layout: the keep-out and the SRAMs
+# port pins
+# Each signal port is declared on its bond pad's Metal5, where the signal layers end, in place of the
+# TopMetal2 shape that place_bondpad gives it. The bond pad is drawn through to TopMetal2 either way.
 set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach box $boxes {
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    odb::dbBox_create $bpin $metal5 {*}$box
+  }
+}
+
+# fill blockages for the layout: the keep-out and the SRAMs
 set core [$block getCoreArea]
 set keepout [lmap value [list [expr {[$core xMax] - round($keepout_side * [$block getDbUnitsPerMicron])}] \
   [expr {[$core yMax] - round($keepout_side * [$block getDbUnitsPerMicron])}] [$core xMax] [$core yMax]] {

@@ -65,7 +65,7 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_before_repair
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $backend(forwarded_outputs)]
-repair_design
+repair_design -slew_margin $backend(slew_margin) -cap_margin $backend(cap_margin)
 repair_timing -setup -setup_margin 0.05 -max_buffer_percent 5
 repair_timing -hold -hold_margin $backend(hold_margin) -max_buffer_percent 10
 unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]

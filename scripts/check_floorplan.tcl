@@ -78,6 +78,9 @@ foreach inst [$block getInsts] {
 item [expr {[llength $intruders] == 0}] keepout_instances "[llength $intruders] instances inside [lrange $intruders 0 4]"
 
 set signal_shapes 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -86,9 +89,13 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape xMin] < $kx1 && [$shape xMax] > $kx0 && [$shape yMin] < $ky1 && [$shape yMax] > $ky0} {
-      incr signal_shapes
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape xMin] < $kx1 && [$shape xMax] > $kx0 && [$shape yMin] < $ky1 && [$shape yMax] > $ky0} {
+        incr signal_shapes
+      }
     }
   }
 }
@@ -374,7 +381,7 @@ item [expr {$counted == 12}] via4_pins "$counted supply pins counted on 1024x64 
 
 # scan chains
 # Each chain is traced in the database from its scan-in pad through SCD pins and lockup latches, across
-# buffers that repair may have put on the chain nets, to the pad of its scan output.
+# buffers and hold delay cells that repair may have put on the chain nets, to the pad of its scan output.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -394,7 +401,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
         lappend found $inst
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
@@ -420,7 +427,7 @@ proc reaches_pad {net pad} {
       if {$inst eq $pad} {
         return 1
       }
-      if {[string match sg13g2_buf_* $master]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[string match sg13g2_mux2_* $master]} {
         lappend nets [[$inst findITerm X] getNet]
