@@ -40,6 +40,10 @@ runs/placement.png: $(FLOW_BUILD)/detail_place.odb scripts/layout_picture.py
 	echo "read_db $(FLOW_BUILD)/detail_place.odb; write_def $(FLOW_BUILD)/detail_place.def" | openroad -no_init -no_splash -exit > /dev/null
 	klayout -zz -rd infile=$(FLOW_BUILD)/detail_place.def -rd outfile=$@ -r scripts/layout_picture.py
 
+# layout picture of the final database
+runs/layout.png: build/backend/final.gds scripts/layout_picture.py
+	klayout -zz -rd infile=build/backend/final.def -rd outfile=$@ -r scripts/layout_picture.py
+
 # scan capture: hold between the former clock domains, all on clk, at each corner
 capture-timing: build/backend/final.odb
 	@mkdir -p build/reports
@@ -47,8 +51,10 @@ capture-timing: build/backend/final.odb
 		> build/reports/capture_timing.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|CAPTURE|registers)' build/reports/capture_timing.log; exit $$status
 
 # whole sign-off from a clean checkout: the command on the final database and GDS, then the project's own checks
+# The own checks run whatever the command's verdict, and either failure fails the target.
 signoff: backend-finish
-	signoff run $(SIGNOFF_CONFIG) -j 12
-	$(MAKE) flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 12 || status=1; \
+	$(MAKE) -k flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
-		power-ir power-em power-em-fault capture-timing
+		power-ir power-em power-em-fault capture-timing || status=1; \
+	exit $$status
