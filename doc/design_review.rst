@@ -141,12 +141,14 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        in either mode.
      - serious
      - A capture-mode SDC (``test_mode`` 1, ``scan_en`` 0, all domains on
-       ``clk``) and a check of hold between the former domains at both
-       corners. On the first routed database the core-to-link paths into the
-       trigger FIFO's read-pointer synchronizers miss hold by 0.772 ns (slow)
-       and 0.369 ns (fast). Hold repair in that mode is still to be added to
-       the back end, so the case stays open.
-     - ``make capture-timing`` (fails today)
+       ``clk``), hold repair with it after the clock tree, and a check of
+       hold between the former domains at both corners. The clock muxes'
+       test inputs are fed from the ``clk`` pad rather than from a core
+       leaf, so the link registers no longer trail the core by a whole
+       leaf in test mode. The worst hold between the former domains is
+       now +0.191 ns (fast, link to core), against -0.772 ns on the first
+       routed database.
+     - ``make capture-timing`` (passes)
    * - S4
      - While event N's pass two stalled, the next event's pass one wrote its
        header, summary and peak words between N's sample words.

@@ -447,11 +447,19 @@ Floorplan
 Area
 ~~~~
 
-The macros take 1.903 mm2. The standard cells are estimated at 0.70 mm2 after
-scan, clock tree and repair. At 52% utilization (cells and macros over the
-core) the core is (1.903 + 0.70) / 0.52 = 5.01 mm2, a square of 2238 um, which
-is rounded to 2240 um. The measured cell area fixes the core side at RTL
-freeze.
+The macros take 1.903 mm2. The standard cells were estimated at 0.70 mm2 after
+scan, clock tree and repair, which gave a core of (1.903 + 0.70) / 0.52 =
+5.01 mm2 at 52% utilization (cells and macros over the core), rounded to a
+side of 2240 um for the first layout.
+
+At RTL freeze the core side is derived from the measured cell area of the
+full sign-off run, 0.767 mm2 of standard cells without fillers after scan,
+clock trees, repair and the ECO. The core is then (1.903 + 0.767) / 0.52 =
+5.135 mm2, a square of 2266.0 um. It is rounded up to 2268 um, which is a
+whole number of sites (0.48 um) and of rows (3.78 um), and puts the
+utilization at 51.9%. This is above the macro rows' floor below, so the cell
+area sets the side. The layout of that run still has the 2240 um core, at
+53.3%.
 
 A macro row holds a 1024x64, a 1024x16, a 1024x64 and a 1024x16 macro with
 three 40 um gaps: 784.5 + 236.8 + 784.5 + 236.8 + 120 = 2163 um. With 20 um to
@@ -459,10 +467,11 @@ the core edge on both sides, the core side cannot fall below 2203 um whatever
 the cell area.
 
 The die adds, on each side, 50 um between the core and the pad row for the
-core ring, the 180 um pad row, the 70 um bond pad and 70 um to the seal ring:
-2240 + 2 x 370 = 2980 um. A side then has 2980 - 2 x (140 + 180) = 2340 um
-between the corner cells, room for 29 pads of 80 um against 27 on the longest
-side.
+core ring, the 180 um pad row, the 70 um bond pad and 70 um to the seal ring,
+370 um in all. With the frozen core side the die is 2268 + 2 x 370 = 3008 um
+square, 9.048 mm2 (the first layout's is 2980 um, 8.880 mm2). A side then has
+3008 - 2 x (140 + 180) = 2368 um between the corner cells, room for 29 pads of
+80 um against 27 on the longest side.
 
 Placement
 ~~~~~~~~~

@@ -92,3 +92,11 @@ Files
 ``first_signoff/`` holds the summary of the first invocation, the worst
 func setup path and the worst shift hold path. ``layout.png`` is the final
 database drawn by ``scripts/layout_picture.py``.
+
+Correction
+----------
+
+The ``Pad.fR`` markers above were not caused by the fill. The same 1,114
+markers are found on the streamed layout before fill, all where a kit bond pad
+meets its I/O cell, and signoff notes them there without counting them. See
+``full_signoff.rst``.

@@ -35,3 +35,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 1,128 (one deck unfinished)
      - 755,090
      - ``first_signoff.rst``
+   * - full sign-off
+     - GDS, sealed and filled
+     - +0.762 (func), +0.506 (shift)
+     - 0
+     - -0.020 (func, fast), -0.035 (shift, slow)
+     - 0
+     - 0 counted
+     - 767,370
+     - ``full_signoff.rst``
