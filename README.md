@@ -33,7 +33,7 @@ the first outline, a 2240 um core in a 2980 um die, at 53.3%.
 |---|---|---|---|
 | core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.762 ns at slow | full sign-off |
 | hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func: +0.008, -0.016, -0.020 ns (one SRAM address pin); shift: -0.035 ns at slow (one scan input) | full sign-off |
-| output to forwarded clock, 8 pF | 4.0 ns | output setup +1.25 ns at slow, output hold +0.236 ns at fast | full sign-off |
+| output to forwarded clock, 8 pF | 4.0 ns | output setup at least +1.25 ns at slow (the worst output is `spi_miso`), output hold +0.236 ns at fast | full sign-off |
 | utilization, cells and macros over the core | 52% | 53.3% on the 2240 um core; 51.9% on the frozen 2268 um core | full sign-off |
 | cells | about 31,000 | 31,095 logic cells at 32 lanes (30,448 at 16) | full sign-off, trial placement |
 | static IR drop at 1.25 times peak power | 2% a rail (1.6% at peak) | 0.30% VDD, 0.20% VSS at 90.38 mW | full sign-off |
@@ -104,7 +104,7 @@ shift and four-state simulations with their fault cases, and
     make signoff
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (about 80 minutes on 6 threads), runs `signoff run
+final database and GDS (about 100 minutes on 6 to 8 threads), runs `signoff run
 signoff/hodonin_roc.toml` on them (about 70 minutes, most of it in the DRC
 decks), and then the project's own checks: the floorplan check on the placed
 and on the final database with its fault cases, the scan shift on the
