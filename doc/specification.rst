@@ -540,8 +540,8 @@ ten macros active, taken from the bench's sustained run. A first estimate is 60
 to 80 mW, about 8 mW of it for each 1024x64 macro while reading. At 1.25 times
 80 mW and 1.2 V the core draws 83 mA, 14 mA for each of the six VDD pads.
 The full sign-off run measured 90.4 mW at the workload, 48.9 mW of it in the
-pads, so the core takes 41.4 mW and about 43 mA at 1.25 times that power, which
-is inside the estimate.
+pads, so the core grid carries 41.4 mW, about 43 mA at 1.25 times that power,
+below the 83 mA of the estimate.
 
 .. list-table:: Limits at 1.25 times the workload's power
    :header-rows: 1
