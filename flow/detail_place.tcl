@@ -15,6 +15,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# synchronizers
+# Each first stage is moved beside the flop that it feeds, so that the pair resolves in one short hop.
+set sync_pairs 0
+foreach {first second} [synchronizer_stages [ord::get_db_block]] {
+  $first setLocation {*}[$second getLocation]
+  incr sync_pairs
+}
+puts "synchronizer pairs: $sync_pairs"
+
 # electrical repair
 # Case analysis hides the mode pins' nets from repair, although their slew and fanout limits hold in
 # every mode, so repair runs with them free and the functional values are restored after it.
@@ -28,6 +37,11 @@ set_case_analysis 0 $mode_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# With the stages side by side their nets are free again, since scan stitching joins them.
+foreach {first second} [synchronizer_stages $block] {
+  [[$first findITerm Q] getNet] setDoNotTouch 0
+}
 
 global_connect
 write_db $build_dir/detail_place.odb

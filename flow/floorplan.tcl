@@ -121,8 +121,8 @@ foreach inst [$block getInsts] {
 }
 
 foreach row $macro_rows {
-  set slot_list [lassign $row row_y orient]
-  set x [expr {$core_x + $macro_margin}]
+  set slot_list [lassign $row row_y row_x orient]
+  set x [expr {$core_x + $row_x}]
   set y [expr {$core_y + round($row_y / $row_height) * $row_height}]
   foreach slot $slot_list {
     if {![dict exists $slots $slot]} {

@@ -14,7 +14,6 @@ set tiehi_master [[ord::get_db] findMaster [lindex $kit(TIEHI_CELL_AND_PORT) 0]]
 set tiehi_pin [lindex $kit(TIEHI_CELL_AND_PORT) 1]
 # Synchronizer first stages are kept directly ahead of their second stage, so that their output feeds
 # that flop alone and no chain ends on one.
-set first_stage_patterns {*u_sync*.stage$* {u_clock_reset.*.held\[0\]$*}}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -285,6 +284,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # A lockup latch is put where the chain passes to another clock branch. It is clocked with the flop
 # ahead, open while that clock is low, so the next flop keeps half a period of hold against any skew
 # between the branches. Falling-edge flops need none on either side: the half period is already there.
+# The latch is placed beside the flop that it feeds, so that the long hop between branches is driven
+# by a flop output that repair can buffer, and not by the drive-1 latch (316 fF at sign-off otherwise).
 set scan_enable_net [[pad_of scan_en p2c] getNet]
 set report [open $scan_dir/chains.txt w]
 set lockups 0
@@ -305,7 +306,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set name scan_chain${chain}_lockup$chain_lockups
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tiehi_master scan_tie_chain${chain}_lockup$chain_lockups]
-      lassign $flop_place($previous) x y
+      lassign $flop_place($flop) x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       $tie setLocation $x $y

@@ -1,6 +1,6 @@
 # die and core
 # The core side and the margins are derived in the Specification, Floorplan.
-set core_side 2240.0
+set core_side 2268.0
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
 set pad_row_height 180.0
@@ -45,14 +45,15 @@ set pad_masters {sg13g2_IOPadIn sg13g2_IOPadOut30mA sg13g2_IOPadVdd sg13g2_IOPad
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # macros
-# Each row lists its core y, its orientation and its slots from the west. x starts at the margin and the
-# slots are one channel apart. MX turns the pins up, toward the lane channel.
+# Each row lists its core y, the x of its first slot, its orientation and its slots from the west. The
+# slots are one channel apart. MX turns the pins up, toward the lane channel. The derandomizer pair ends
+# one margin short of the keep-out, as near the east output pads as the keep-out allows.
 set macro_margin 20.0
 set macro_channel 40.0
 set macro_rows {
-  {20.0 MX {latency 2 low} {latency 2 high} {latency 3 low} {latency 3 high}}
-  {1100.0 R0 {latency 0 low} {latency 0 high} {latency 1 low} {latency 1 high}}
-  {1600.0 R0 {derandomizer - low} {derandomizer - high}}
+  {20.0 20.0 MX {latency 2 low} {latency 2 high} {latency 3 low} {latency 3 high}}
+  {1114.0 20.0 R0 {latency 0 low} {latency 0 high} {latency 1 low} {latency 1 high}}
+  {1614.0 537.0 R0 {derandomizer - low} {derandomizer - high}}
 }
 set macro_masters {
   latency,low RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -67,10 +68,13 @@ set keepout_side 300.0
 set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
 
 # utilization, cells and macros over the core
-# The target counts the clock tree and timing repair, which add about two points after placement, and
-# the cell area at RTL freeze may still move by a tenth, so 4 points either way are accepted.
+# The target holds for the routed layout. Between the stitched placement and the routed layout of the
+# second layout the tree, repair and ECO added 119,448 um2 of cells, 2.3 points of the frozen core, so a
+# placement is held to the target less that growth. The tolerance covers the rounding of the core side to
+# the site and row grid (0.1 point) and a growth that differs from the measured one by up to a third.
 set utilization_target 52.0
-set utilization_tolerance 4.0
+set utilization_growth 2.3
+set utilization_tolerance 1.0
 
 # power grid
 set ring_width 15.0
@@ -89,6 +93,8 @@ set sram_strap_offset 5.0
 set sram_via4_minimum 49
 
 # placement
+# first stages of the synchronizers and reset synchronizers, by instance name
+set first_stage_patterns {*u_sync*.stage$* {u_clock_reset.*.held\[0\]$*}}
 # No region holds the register file, SPI and BIST in the north strip. The first placement put them at the
 # west end of the lane channel, beside the lanes and assemblers that they configure, and SPI keeps over
 # 50 ns of slack on the longer way to its north pads.

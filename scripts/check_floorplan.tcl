@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set row_floor 0.0
 foreach row $macro_rows {
-  set width [expr {2 * $macro_margin + $macro_channel * ([llength $row] - 3)}]
-  foreach slot [lrange $row 2 end] {
+  set width [expr {2 * $macro_margin + $macro_channel * ([llength $row] - 4)}]
+  foreach slot [lrange $row 3 end] {
     set master [[$tech getDb] findMaster [dict get $macro_masters [lindex $slot 0],[lindex $slot 2]]]
     set width [expr {$width + [$master getWidth] / double($dbu)}]
   }
@@ -60,9 +60,18 @@ foreach row $macro_rows {
 }
 set core_width [expr {[$core dx] / double($dbu)}]
 set at_floor [expr {$core_width < $row_floor + 1.0}]
-set ok [expr {abs($utilization - $utilization_target) <= $utilization_tolerance || ($at_floor && $utilization < $utilization_target)}]
-item $ok utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.0f +- %.0f, core %.1f um, row floor %.1f um)" \
-  $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance $core_width $row_floor]
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set target [expr {$routed ? $utilization_target : $utilization_target - $utilization_growth}]
+set ok [expr {abs($utilization - $target) <= $utilization_tolerance || ($at_floor && $utilization < $target)}]
+item $ok utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, target %.1f +- %.1f %s, core %.1f um, row floor %.1f um)" \
+  $utilization $cell_area $macro_area $core_area $target $utilization_tolerance \
+  [expr {$routed ? "routed" : "placed"}] $core_width $row_floor]
 
 # keep-out
 set kx0 [expr {[$core xMax] - round($keepout_side * $dbu)}]
