@@ -21,7 +21,7 @@ endef
 	backend-clock-check backend-clock-check-fault backend-floorplan-check backend-scan-shift backend-clean
 
 # clock trees, timing repair in both modes, then the output link's hold one corner at a time
-$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/test_repair.tcl flow/forwarded.tcl constraints/hodonin_roc.capture.sdc $(BACKEND_COMMON) FORCE
+$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/macro_repeaters.tcl flow/test_repair.tcl flow/forwarded.tcl constraints/hodonin_roc.capture.sdc $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(BACKEND_BUILD)/cts.odb: $(BACKEND_BUILD)/cts.stamp
@@ -52,10 +52,11 @@ $(BACKEND_BUILD)/route.odb: $(BACKEND_BUILD)/route.stamp
 backend-route: $(BACKEND_BUILD)/route.odb
 
 # repair on extracted parasitics
-$(BACKEND_BUILD)/eco.stamp: $(BACKEND_BUILD)/route.odb flow/eco.tcl $(BACKEND_COMMON) FORCE
+$(BACKEND_BUILD)/eco.stamp: $(BACKEND_BUILD)/route.odb flow/eco_shift.tcl flow/eco.tcl $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(BACKEND_BUILD)/eco.odb: $(BACKEND_BUILD)/eco.stamp
+	$(call backend_run,flow/eco_shift.tcl,,eco_shift)
 	$(call backend_run,flow/eco.tcl,,eco)
 
 backend-eco: $(BACKEND_BUILD)/eco.odb

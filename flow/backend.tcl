@@ -18,7 +18,28 @@ set backend(forwarded_margin) 0.3
 set backend(slew_margin) 30
 set backend(cap_margin) 20
 
+# ECO margins
+# The ECO times the routed wires with sign-off's own extraction, which gave sign-off's slacks to the
+# picosecond on the second layout, but every net is routed again after its repair. Between the routed
+# and ECO databases of that layout, at sign-off's scaling, 99% of the fast-corner hold endpoints lost at
+# most 0.040 ns, the slowest setup endpoint 0.110 ns, 99% of pins above 0.3 ns gained at most 20% of
+# slew and 99% of nets above 5 fF at most 31% of capacitance.
+set backend(eco_hold_margin) 0.05
+set backend(eco_setup_margin) 0.12
+set backend(eco_slew_margin) 20
+set backend(eco_cap_margin) 31
+
 set backend(forwarded_outputs) {out_data[*] out_valid busy}
+
+# The SRAM repeaters' output nets are kept from timing and electrical repair, but antenna repair and
+# the macro diodes must reach them, so they are freed around those steps.
+proc keep_sram_repeaters {keep} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match sram_repeater_net_* [$net getName]]} {
+      $net setDoNotTouch $keep
+    }
+  }
+}
 
 proc is_register {master} {
   return [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]

@@ -13,10 +13,10 @@ foreach lib $kit([string toupper $corner]_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/hodonin_roc.$mode.sdc
 set_propagated_clock [all_clocks]
-source $kit(PLATFORM_DIR)/setRC.tcl
+corner_rc $corner
 
-if {[file exists $backend(build)/$stage.spef]} {
-  read_spef $backend(build)/$stage.spef
+if {[file exists $backend(build)/$stage.$corner.spef]} {
+  read_spef $backend(build)/$stage.$corner.spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {

@@ -1,18 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir backend.tcl]
 
-read_db $backend(build)/route.odb
+read_db $backend(build)/eco_shift.odb
 set ::clock_tree_built 1
 read_timing func
 set_propagated_clock [all_clocks]
 routing_layers
 set_dont_use $kit(DONT_USE_CELLS)
 set stage_start [clock seconds]
-
-proc read_parasitics {name} {
-  read_spef -corner slow $::backend(build)/$name.spef
-  read_spef -corner fast $::backend(build)/$name.spef
-}
 
 # The output pads' own pins carry the board load, which passes on their tables, so they are not counted.
 proc electrical_violations {} {
@@ -37,97 +32,75 @@ proc open_items {} {
   return $items
 }
 
-read_parasitics route
+foreach corner {slow fast} {
+  read_spef -corner $corner $backend(build)/route.$corner.spef
+}
 report_stage_timing eco_before
 set items [open_items]
 puts "open before the ECO: $items"
 
 # repair round
-# Cells move only where repair adds or resizes them.
-if {[tcl::mathop::+ {*}[dict values $items]]} {
-  set block [ord::get_db_block]
-  set fixed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      dict set fixed [$inst getName] [[$inst getMaster] getName]
-    }
+# Cells move only where repair adds or resizes them. The round always runs, because it also routes
+# the cells of the shift-mode repair.
+set block [ord::get_db_block]
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    dict set fixed [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
-
-  # macro inputs
-  # The SRAMs' BIST pins allow 0.6 ns of slew, which a shared net can pass when estimated and miss
-  # when routed. Each such pin gets a buffer of its own beside it.
-  set macro_pins {}
-  foreach line [electrical_violations] {
-    if {[string match *u_macro/* [lindex $line 0]]} {
-      lappend macro_pins [lindex $line 0]
-    }
-  }
-  set macro_buffers 0
-  foreach pin [lsort -unique $macro_pins] {
-    set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_input_$macro_buffers
-    incr macro_buffers
-  }
-  puts "macro input buffers: $macro_buffers"
-
-  set_false_path -to [get_ports $backend(forwarded_outputs)]
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $backend(slew_margin) -cap_margin $backend(cap_margin)
-  repair_timing -setup -setup_margin 0.02 -max_buffer_percent 2
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-  set_case_analysis 0 [get_ports scan_en]
-  unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
-
-  # Resized cells are freed again, or the larger ones would stay on top of their neighbours.
-  dict for {name master} $fixed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  check_placement -verbose
-  dict for {name master} $fixed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  global_route -end_incremental -congestion_report_file $backend(reports)/eco_congestion.rpt
-
-  # Every signal wire is removed and the nets are routed again on their guides. Routing only the
-  # touched nets stopped on wires and pins that the repair had not touched (DRT-1010, DRT-1231),
-  # again on other nets after each retry.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-  check_antennas -report_file $backend(reports)/eco_antennas.txt
 }
+global_route -start_incremental
+
+set_false_path -to [get_ports $backend(forwarded_outputs)]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $backend(eco_slew_margin) -cap_margin $backend(eco_cap_margin)
+repair_timing -setup -setup_margin $backend(eco_setup_margin) -max_buffer_percent 2
+repair_timing -hold -hold_margin $backend(eco_hold_margin) -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
+
+# Resized cells are freed again, or the larger ones would stay on top of their neighbours.
+dict for {name master} $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+dict for {name master} $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+global_route -end_incremental -congestion_report_file $backend(reports)/eco_congestion.rpt
+
+# Every signal wire is removed and the nets are routed again on their guides. Routing only the
+# touched nets stopped on wires and pins that the repair had not touched (DRT-1010, DRT-1231),
+# again on other nets after each retry.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+keep_sram_repeaters 0
+repair_antennas sg13g2_antennanp -iterations 3
+detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $backend(reports)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $backend(reports)/eco_antennas.txt
+keep_sram_repeaters 1
 
 global_connect
 write_db $backend(build)/eco.odb
 
 # Extraction drops the router's patches from the database in memory, so it follows the write.
-define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $kit(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $backend(build)/eco.spef
-read_parasitics eco
+extract_corners $backend(build) eco
 puts "open after the ECO: [open_items]"
 
 # reports

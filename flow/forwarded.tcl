@@ -13,7 +13,7 @@ foreach lib $kit([string toupper $corner]_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/hodonin_roc.func.sdc
 set_propagated_clock [all_clocks]
-source $kit(PLATFORM_DIR)/setRC.tcl
+corner_rc $corner
 routing_layers
 set_dont_use $kit(DONT_USE_CELLS)
 estimate_parasitics -placement

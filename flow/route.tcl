@@ -9,6 +9,8 @@ routing_layers
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
+keep_sram_repeaters 0
+
 # detailed route
 detailed_route \
   -output_drc $backend(reports)/route_drc.rpt \
@@ -27,13 +29,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $backend(reports)/route_antennas.txt
 
+keep_sram_repeaters 1
 global_connect
 write_db $backend(build)/route.odb
 
 # Extraction drops the router's patches from the database in memory, so it follows the write.
-define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $kit(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $backend(build)/route.spef
+extract_corners $backend(build) route
+report_stage_timing route
 
 # reports
 set drc_count 0

@@ -5,7 +5,8 @@ source $repo/flow/common.tcl
 read_db $::env(CAPTURE_ODB)
 read_timing capture
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $repo/build/reports/capture
+extract_corners $repo/build/reports/capture final
 
 # paths between the former clock domains, each way, at each corner
 # Each former domain is the set of registers that its clock mux output reaches through the tree; the core

@@ -130,6 +130,10 @@ if {$part eq "trunk"} {
       }
     }
     if {$routed} {
+      # cut resistances as sign-off sets them before extraction
+      foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
       write_spef $::env(CHECK_WORK)/clock.spef
@@ -155,9 +159,22 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(CHECK_RC)
+# Sign-off scales the nominal capacitance by corner, so the extracted file is read the same way.
 if {[file exists $::env(CHECK_WORK)/clock.spef]} {
-  read_spef $::env(CHECK_WORK)/clock.spef
-  set parasitics extracted
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(CHECK_CORNER)]
+  set stream [open $::env(CHECK_WORK)/clock.spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    puts "FAIL $::env(CHECK_CORNER): the extracted parasitics have no nominal C_UNIT line"
+    exit 1
+  }
+  set scaled $::env(CHECK_WORK)/clock_$::env(CHECK_MODE)_$::env(CHECK_CORNER).spef
+  set stream [open $scaled w]
+  puts -nonewline $stream $text
+  close $stream
+  read_spef $scaled
+  set parasitics "extracted, capacitance scaled by $scale"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -232,7 +249,7 @@ set summary [format "%d clock pins, worst %.3f ns at %s, worst register or macro
 if {[dict size $pins] == 0} {
   report_item FAIL $name "no clock pin found from the clock sources"
 } elseif {$limit eq ""} {
-  report_item N/A $name "the constraints set no clock-path slew limit; $summary"
+  report_item FAIL $name "the constraints set no clock-path slew limit; $summary"
 } elseif {[llength $over]} {
   set over [lsort -real -decreasing -index 1 $over]
   report_item FAIL $name [format "%d pins over the %.3f ns limit, %s: %s" [llength $over] $limit $summary \
