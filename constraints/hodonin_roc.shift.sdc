@@ -29,10 +29,10 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 8.0 [get_ports {out_data[*] out_valid busy out_clk spi_miso}]
 
 # design limits
-# The output pads' Liberty pin limits (2.63 pF, 1.2 ns) lie below any board load, so the pads are held
-# to their delay tables instead, which reach 15 pF and 2.5 ns.
-set_max_capacitance 15.0 [current_design]
-set_max_transition 2.5 [current_design]
+# Both are derived in the specification (Constraints). The Liberty limits of the output pads' board-side
+# pins are replaced by their tables' range at sign-off, not here.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # tester inputs and outputs
 # The tester samples and drives a quarter period away from clk, so ten of the 40 ns go to the board.

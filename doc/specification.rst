@@ -459,7 +459,15 @@ clock trees, repair and the ECO. The core is then (1.903 + 0.767) / 0.52 =
 whole number of sites (0.48 um) and of rows (3.78 um), and puts the
 utilization at 51.9%. This is above the macro rows' floor below, so the cell
 area sets the side. The layout of that run still has the 2240 um core, at
-53.3%.
+53.3%. Every later layout has the 2268 um core.
+
+The target is held on the routed layout to one point either way. Rounding the
+side to the site and row grid moves the figure by 0.1 point, and the rest of
+the point allows the growth from the tree, repair and ECO to differ from the
+measured one by about a third. On the second layout that growth was 119,448
+um2 of cells between the stitched placement and the routed layout (647,922 to
+767,370 um2), which is 2.3 points of the frozen core, so a stitched placement
+is held to 49.7% with the same tolerance.
 
 A macro row holds a 1024x64, a 1024x16, a 1024x64 and a 1024x16 macro with
 three 40 um gaps: 784.5 + 236.8 + 784.5 + 236.8 + 120 = 2163 um. With 20 um to
@@ -486,24 +494,24 @@ Placement
      - 20 to 356
      - port 2 and port 3 macros, pins facing up
    * - lane channel
-     - 396 to 1060
+     - 396 to 1075
      - port capture and assemblers, write capture, queue, arbiter, read
        capture along both rows, lanes below their ports' macros, packer
    * - middle row
-     - 1100 to 1436
+     - 1115 to 1452
      - port 0 and port 1 macros, pins facing down
    * - derandomizer channel
-     - 1476 to 1600
+     - 1462 to 1604
      - derandomizer control, read capture and serializer
    * - derandomizer
-     - 1600 to 1985
-     - the two two-port macros side by side at the west, pins down
+     - 1614 to 2000
+     - the two two-port macros side by side from x 537 to 1948, pins down
    * - north strip and east part
-     - above and east of the derandomizer
+     - above the derandomizer, and east of it below the keep-out
      - register file, SPI, BIST, clock and reset near the north pads, output
        link next to the east pads
    * - keep-out
-     - x and y 1940 to 2240
+     - x and y 1968 to 2268
      - nothing but TopMetal1 and TopMetal2 supply straps
 
 The macros keep the kit's orientation (R0, or MX for pins on top), because
@@ -511,6 +519,20 @@ their supply pins are vertical Metal4 stripes that only horizontal Metal5
 straps can cross. Both latency rows face the lane channel, so the four 80-bit
 read buses run a few hundred microns into the lanes. The raw port inputs reach
 the channel from the west along it, or through the gaps of the south row.
+
+The derandomizer pair ends 20 um short of the keep-out, as far east as the
+keep-out allows. Its data flows in from the packer in the lane channel and out
+to the output link beside the east pads. At the west end of its row, as in the first two layouts, the drain
+ran some 800 um back east and the band between the pair and the keep-out held
+little. Three placements of the frozen outline were compared, each stitched and
+globally routed with the same scripts: the pair at the west end, east against
+the keep-out, and east against the core edge below the keep-out. None
+overflowed, and the derandomizer's own worst path (read data into its BIST
+capture, 1.56 ns of slack at the slow corner before the tree) was the same in
+all three, because the macro's access time sets it. The position east against
+the keep-out gave the shortest global routes, 3.437 m against 3.497 m at the
+west end and 3.457 m below the keep-out, so it was kept. Below the keep-out
+the pair would also leave only 20 um between itself and the east pads.
 
 The keep-out at the northeast corner is reserved for the next revision's
 process monitor and temperature diode. It holds no cell, macro or signal wire,
@@ -567,6 +589,52 @@ below the 83 mA of the estimate.
 
 These are 60% of the technology LEF's DC limits, which allows for 15 years at
 up to 105 C junction without access.
+
+Design limits
+-------------
+
+The constraints of every mode set two transition limits. The timer takes the
+tighter of these and each pin's Liberty limit. The board-side pins of the
+output pads are judged against their delay tables' range instead.
+
+The data limit is 1.0 ns, a tenth of the period. The registers' setup and hold
+tables at the slow corner are characterized at input transitions of 0.019,
+0.516, 1.263 and 2.507 ns. At 1.0 ns the setup time of ``sg13g2_sdfrbpq_1``
+is 0.59 ns against 0.34 ns for a sharp edge, so a path loses at most a quarter
+of a nanosecond to a slow input, and the figure is interpolated below the
+third table point. The cells' own limit of 2.507 ns would cost 0.42 ns and sit
+at the table's edge.
+
+The clock-path limit is 0.5 ns. It lies below the second table point of the
+registers' clock transition (0.516 ns) and below the SRAMs' clock-pin limit
+(0.595 ns), so every clock pin is timed within the first step of its tables.
+The trees are built to meet it at the slow corner. Each clock pad drives a
+single ``sg13g2_buf_16`` beside it, because the pad's own output rose in
+0.54 ns at the slow corner when it drove the root buffer and the repeater
+chains directly.
+
+Timing closure
+--------------
+
+Every stage after detailed routing, the ECO included, reads parasitics
+extracted as sign-off extracts them: the kit's extraction rules, its cut
+resistances, and the nominal capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one. On the second layout this gave sign-off's setup and hold
+slacks to the picosecond. The shift mode is repaired on the routed wires ahead
+of the ``func`` repair, in a session with its own constraints.
+
+The ECO routes every signal net again after its repair, so its margins come
+from the change between the routed and ECO databases of the second layout,
+read at sign-off's scaling. 99% of the fast-corner hold endpoints lost at most
+0.040 ns and the slowest setup endpoint 0.110 ns, 99% of the pins above 0.3 ns
+gained at most 20% of slew, and 99% of the nets above 5 fF at most 31% of
+capacitance. The ECO repairs with 0.05 ns of hold margin, 0.12 ns of setup
+margin, and 20% and 31% of slew and capacitance margin.
+
+The address, enable and BIST control pins of each SRAM are driven by repeaters
+placed for that macro at its pin edge before the tree is built. Repair and the
+ECO leave them in place, so no such pin is driven across the core by a buffer
+that repair placed on an estimate.
 
 Clock trees
 -----------

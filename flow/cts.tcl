@@ -7,6 +7,7 @@ routing_layers
 set_dont_use $kit(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set stage_start [clock seconds]
+source $flow_dir/macro_repeaters.tcl
 
 # forwarded clock
 # The out_clk pad is taken off the tree while it is built and then hung on the leaf net of the
@@ -71,6 +72,23 @@ foreach mux {u_clock_reset.u_link_clock_mux.u_cell u_clock_reset.u_spi_clock_mux
   }
 }
 puts "clock mux repeaters: $repeater_count"
+
+# clock pad outputs
+# An input pad's own output rose in 0.54 ns at the slow corner into the root buffer and the repeater
+# chains, over the clock-path limit, so a strong buffer beside each clock pad takes over its loads.
+foreach port {clk link_clk spi_sclk} {
+  set pad_net [pad_input_net $block $port]
+  set loads {}
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+    } else {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_$port
+}
 detailed_placement
 
 set launch_net [[[$block findInst u_pad_out_valid.u_cell] findITerm c2p] getNet]
