@@ -16,6 +16,7 @@ set stage_start [clock seconds]
 # gate that a macro drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
+keep_sram_repeaters 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro antenna diodes: $diode_count"
+keep_sram_repeaters 1
 global_connect
 detailed_placement
 check_placement -verbose
@@ -75,7 +77,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $backend(reports)/global_route_repair_congestion.rpt
 
 # antennas
+keep_sram_repeaters 0
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+keep_sram_repeaters 1
 check_placement -verbose
 check_antennas -report_file $backend(reports)/global_route_antennas.txt
 
