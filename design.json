@@ -87,7 +87,9 @@
       "+test=bist",
       "+test=frame_offset",
       "+test=window_change",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=test_mode",
+      "+test=spi_races"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,6 +119,10 @@ clocked from ``clk``, and every flip-flop reset follows ``rst_n`` directly. The
 eight scan inputs are ``port0_data[1:0]``, ``port1_data[1:0]``,
 ``port2_data[1:0]`` and ``port3_data[1:0]`` (chain 2P+B on ``portP_data[B]``),
 and the eight scan outputs are ``out_data[7:0]`` (chain N on ``out_data[N]``).
+``out_data[15:8]``, ``out_valid``, ``busy``, ``spi_miso`` and ``out_clk`` keep
+their normal function in test mode. SPI frames cannot be used there, because
+the SPI domain then runs on ``clk`` and is not reset by ``spi_cs_n``. After
+leaving test mode, ``rst_n`` must be applied before normal operation.
 
 Digitizer ports
 ---------------
@@ -258,7 +262,7 @@ and threshold T of that strip:
 
 Strip S is kept when S, S - 1 or S + 1 crosses threshold (strips 0 and 31 have
 one neighbour). The pedestals and thresholds in force are those applied before
-the event's first bin is read (see Configuration during traffic).
+the event's first bin is read (see Registers).
 
 Flags
 -----
@@ -322,10 +326,14 @@ high or ``rst_n`` is low, so the first frame after any reset is received whole.
 Registers
 ---------
 
-Registers are 16 bits wide. Unused bits read 0. Reads of addresses that are not
-listed return 0, and writes to them are ignored.
+The registers are 16 bits wide and are addressed with the 7-bit address of an
+SPI frame. The SPI slave passes on only data bits 9:0 of a write frame, so bits
+15:10 of a written value are ignored by every register. Unused bits read 0.
+Addresses that are not listed read 0 and ignore writes. A read has no side
+effect. Every register is reset by ``rst_n`` alone. A link reset or core reset
+changes only the ``STATUS`` bits that show the state of the logic.
 
-.. list-table::
+.. list-table:: Register map
    :header-rows: 1
 
    * - Address
@@ -336,70 +344,124 @@ listed return 0, and writes to them are ignored.
    * - 0x00
      - ``ID``
      - R
-     - 0x52xx
-     - bits 15:8 are 0x52, bits 7:0 the number of lanes
+     - 0x5220
+     - bits 15:8 are 0x52, bits 7:0 the number of peak-finder lanes (0x5210
+       with 16 lanes)
    * - 0x01
      - ``CONTROL``
      - W
-     - 0
-     - commands, see below; reads 0
+     - 0x0000
+     - commands, reads 0
    * - 0x02
      - ``STATUS``
      - R
-     - 0
-     - see below
+     - 0x0000
+     - state and sticky error bits
    * - 0x03
      - ``LATENCY``
      - RW
-     - 100
+     - 0x0064 (100)
      - bits 9:0, latency in bins
    * - 0x04
      - ``WINDOW``
      - RW
-     - 32
+     - 0x0020 (32)
      - bits 5:0, window in bins
    * - 0x05
      - ``REFUSED``
      - R
-     - 0
+     - 0x0000
      - refused triggers
    * - 0x06
      - ``EVENTS``
      - R
-     - 0
+     - 0x0000
      - accepted triggers
    * - 0x07
      - ``FLAGGED``
      - R
-     - 0
+     - 0x0000
      - events with a flag
    * - 0x08
      - ``CYCLES``
      - R
-     - 0
-     - ``clk`` cycles since reset, bits 15:0
+     - 0x0000
+     - ``clk`` cycles, bits 15:0
    * - 0x09
      - ``BIST_FAIL``
      - R
-     - 0
-     - failing memories of the last BIST, see below
+     - 0x0000
+     - failing memories of the last BIST
    * - 0x20 + S
      - ``PEDESTAL[S]``
      - RW
-     - 0
+     - 0x0000
      - bits 9:0, pedestal of strip S (S = 0 to 31)
    * - 0x40 + S
      - ``THRESHOLD[S]``
      - RW
-     - 1023
+     - 0x03FF (1023)
      - bits 9:0, threshold of strip S
 
-The counters ``REFUSED``, ``EVENTS``, ``FLAGGED`` and ``CYCLES`` wrap at 65536.
-``rst_n`` and the ``CLEAR`` command set them to 0. ``EVENTS`` counts a trigger
-when it is accepted, and ``FLAGGED`` counts an event when its first pass
-starts.
+Configuration
+~~~~~~~~~~~~~
 
-.. list-table:: CONTROL commands (write 1 to a bit; 0 does nothing)
+.. list-table:: Configuration fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Legal values
+     - Applied
+   * - ``LATENCY``
+     - 9:0
+     - ``WINDOW + 2`` to 750
+     - to triggers that enter the queue after the write
+   * - ``WINDOW``
+     - 5:0
+     - 4 to 32, and at most ``LATENCY - 2``
+     - to triggers that enter the queue after the write
+   * - ``PEDESTAL[S]``
+     - 9:0
+     - 0 to 1023
+     - in the first cycle in which no first pass runs
+   * - ``THRESHOLD[S]``
+     - 9:0
+     - 0 to 1023
+     - in the first cycle in which no first pass runs
+
+A ``LATENCY`` or ``WINDOW`` write is checked against the present value of the
+other register. A write that would leave the pair outside the legal values is
+refused. The register then keeps its value and ``STATUS.config_error`` is set.
+The check sees only the bits in the table, so a ``WINDOW`` write of 0x0048 is
+taken as 8 and accepted. When both values change, ``WINDOW`` is written first
+if the latency goes below the present window plus 2, and ``LATENCY`` first if
+the window goes above the present latency less 2. Writes to other addresses
+never set ``config_error``.
+
+A trigger takes ``LATENCY`` and ``WINDOW`` in the cycle in which it enters the
+queue and keeps them, so a write never changes an event whose trigger is
+already queued. ``STATUS.buffer_ready`` follows the present values, however.
+Raising either register while fewer than 784 bins (the largest
+``LATENCY + WINDOW + 2``) have been written since the last ``rst_n``, link
+reset or BIST can take ``buffer_ready`` low and ``busy`` high again until
+``LATENCY + WINDOW + 2`` bins have been written.
+
+A ``PEDESTAL`` or ``THRESHOLD`` write is held in a single holding register
+until the peak-finder lanes take it, in the first cycle in which no first pass
+runs. An event therefore uses one set of values throughout its first pass. A
+second strip write that arrives while the first is still held replaces it, and
+the first is lost. A read returns the value the lanes use, so a write that is
+still held reads back the old value.
+
+Commands
+~~~~~~~~
+
+A command acts when its bit is written as 1, and a 0 does nothing. Several
+commands can be given in one write, and all of them act in the same cycle.
+``CONTROL`` stores nothing and reads 0.
+
+.. list-table:: ``CONTROL`` bits
    :header-rows: 1
 
    * - Bit
@@ -407,55 +469,191 @@ starts.
      - Effect
    * - 0
      - ``LINK_RESET``
-     - link reset of 16 cycles
+     - link reset, requested for 16 cycles (see Resets)
    * - 1
      - ``CORE_RESET``
-     - core datapath reset of 16 cycles
+     - core datapath reset of 16 cycles, starting 2 cycles after the write
+       takes effect
    * - 2
      - ``BIST_START``
-     - request a memory BIST; ignored while one is requested or running
+     - request a memory BIST, ignored while one is requested or running
    * - 3
      - ``CLEAR``
-     - clear the counters and the sticky bits of ``STATUS``
+     - set ``REFUSED``, ``EVENTS``, ``FLAGGED`` and ``CYCLES`` to 0 and clear
+       ``config_error`` and ``frame_error`` in ``STATUS``
+   * - 9:4
+     - none
+     - ignored
 
-.. list-table:: STATUS bits
+A ``LINK_RESET`` or ``CORE_RESET`` written while the same reset is requested
+restarts its count, so the reset ends 16 cycles after the later write.
+``CLEAR`` leaves ``bist_done``, ``bist_pass`` and ``BIST_FAIL`` unchanged.
+
+Status
+~~~~~~
+
+.. list-table:: ``STATUS`` bits
    :header-rows: 1
 
    * - Bit
      - Name
+     - Kind
      - Meaning
    * - 0
      - ``busy``
-     - the value of ``busy``
+     - state
+     - the value driven on ``busy``
    * - 1
      - ``bist_active``
-     - a BIST is requested or running
+     - state
+     - a BIST is requested or running, from the cycle after ``BIST_START``
+       takes effect
    * - 2
      - ``bist_done``
-     - a BIST has finished since ``rst_n`` (cleared by ``BIST_START``)
+     - state
+     - a BIST has finished since ``rst_n``, cleared when the next BIST starts
    * - 3
      - ``bist_pass``
-     - the last BIST found no error
+     - state
+     - ``bist_done`` is 1 and ``BIST_FAIL`` is 0
    * - 4
      - ``config_error``
-     - sticky: a ``LATENCY`` or ``WINDOW`` write was refused
+     - sticky
+     - a ``LATENCY`` or ``WINDOW`` write was refused
    * - 8:5
      - ``frame_error``
-     - sticky, one bit a port: a frame bit at a phase other than 0
+     - sticky
+     - bit 5 + P: a frame bit of port P at a phase other than 0
    * - 9
      - ``link_aligned``
-     - the phase has been taken from ``port0_frame`` since the last link reset
+     - state
+     - the phase has been taken from ``port0_frame`` since the last ``rst_n``
+       or link reset
    * - 10
      - ``buffer_ready``
-     - at least ``LATENCY + WINDOW + 2`` bins written since the last reset or BIST
+     - state
+     - at least ``LATENCY + WINDOW + 2`` bins written since the last ``rst_n``,
+       link reset or BIST, and no BIST running
+   * - 15:11
+     - none
+     - constant
+     - reads 0
 
-``BIST_FAIL`` bits 3:0 mark the 64-bit latency memories of ports 0 to 3, bits
-7:4 the 16-bit latency memories of ports 0 to 3, and bits 9:8 the low and high
-derandomizer memories.
+``busy`` is 0 while ``rst_n`` is low and 1 from the cycle after its release
+until the buffer is ready. ``bist_pass`` reads 0 before the first BIST and
+while a BIST runs. The sticky bits are cleared only by ``CLEAR`` and ``rst_n``.
+``frame_error`` and ``link_aligned`` come from the ``link_clk`` domain through
+two-stage synchronizers. The link side reports a misplaced frame bit during the
+eight cycles of the following bin, so its ``frame_error`` bit is set about one
+bin after the frame bit arrives.
 
-The legal range of ``LATENCY`` is ``WINDOW + 2`` to 750, and that of ``WINDOW``
-is 4 to 32. A write to either register that would leave the pair outside these
-ranges is refused: the register keeps its value and ``config_error`` is set.
+Counters
+~~~~~~~~
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Register
+     - Counts
+     - Counted
+   * - ``REFUSED``
+     - triggers refused at the queue, full or during a BIST
+     - one cycle after the trigger reaches the queue
+   * - ``EVENTS``
+     - accepted triggers
+     - one cycle after the trigger is accepted
+   * - ``FLAGGED``
+     - events with the ``overwrite`` or ``unwritten`` flag
+     - one cycle after the event's first pass starts
+   * - ``CYCLES``
+     - ``clk`` cycles
+     - every cycle
+
+The counters are read-only and wrap at 65536. ``rst_n`` and ``CLEAR`` set them
+to 0, and a link reset or core reset leaves them. A trigger that a reset
+discards before it reaches the queue is counted in neither ``REFUSED`` nor
+``EVENTS``. An accepted trigger that a core reset discards stays counted in
+``EVENTS`` although it produces no event.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+.. list-table:: ``BIST_FAIL`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Memory
+   * - P (0 to 3)
+     - 1024x64 latency memory of port P
+   * - 4 + P
+     - 1024x16 latency memory of port P
+   * - 8
+     - low derandomizer memory, word bits 31:0
+   * - 9
+     - high derandomizer memory, word bits 63:32
+   * - 15:10
+     - 0
+
+``BIST_FAIL`` is cleared when a BIST starts and collects a bit for every memory
+that returns a wrong value, so a read during the test shows the failures found
+so far. ``bist_done``, ``bist_pass`` and ``BIST_FAIL`` keep their values until
+the next BIST starts or ``rst_n``.
+
+The test runs March C- on three groups of memories in turn: the latency
+memories of ports 0 and 1, those of ports 2 and 3, and the two derandomizer
+memories. Four of the six March elements read and then write each address, so
+a group takes 10 x 1024 = 10,240 cycles.
+
+.. list-table:: BIST timing, in cycles from the one in which ``BIST_START`` takes effect
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - ``bist_active`` set, and every trigger that reaches the queue from here
+       on is refused (``busy`` follows one cycle later)
+   * - 3 or later
+     - the test starts once the core holds no trigger, pass, word or beat
+   * - 6
+     - memories switched to their test port
+   * - 7 to 30,726
+     - March C-, 30,720 cycles
+   * - 30,730
+     - ``bist_active`` cleared, ``bist_done`` set, ``bist_pass`` set if
+       ``BIST_FAIL`` is 0
+
+With an empty core the test ends 30,730 cycles (about 307 us at 100 MHz) after
+the write takes effect, and every event still in the chip adds the time it
+needs to leave. The BIST is run over SPI with these frames:
+
+.. list-table:: BIST over SPI
+   :header-rows: 1
+
+   * - Step
+     - Bits on ``spi_mosi``
+     - Action
+   * - 1
+     - 0x010004 (24 bits)
+     - write 0x0004 to ``CONTROL``
+   * - 2
+     - 0x82000000 (32 bits), repeated
+     - read ``STATUS`` until bit 2 (``bist_done``) reads 1
+   * - 3
+     - 0x89000000 (32 bits)
+     - read ``BIST_FAIL``
+
+``bist_done`` is cleared one cycle after the write takes effect, long before
+the copy of the next read frame is taken, so the poll cannot end on the result
+of an earlier BIST. While the test runs ``STATUS`` reads 0x0203 with the link
+aligned and no sticky bit set. After a passing test it reads 0x020D and after a
+failing one 0x0205, with ``busy`` still high because the buffer counts as
+unwritten.
+
+During the test no bin is written, and triggers that reach the queue are
+refused and counted in ``REFUSED``. SPI reads and writes work as usual. The
+test overwrites the memories, so afterwards the latency buffer counts as
+unwritten, the derandomizer is empty, and ``busy`` stays high until
+``LATENCY + WINDOW + 2`` bins have been written again.
 
 Resets
 ------
@@ -483,7 +681,9 @@ Resets
      - built in, 16 cycles
 
 While ``rst_n`` is low every output is low (``out_valid``, ``busy``,
-``out_data``, ``spi_miso``) except ``out_clk``. During a core reset
+``out_data``, ``spi_miso``) except ``out_clk``, and in test mode except
+``out_data[7:0]``, which show the last flop of each scan chain, some of which
+have no reset. During a core reset
 ``out_valid`` is low and ``busy`` high, and an event being sent is cut off. It
 is not resumed. During a link reset no bin is written and no trigger is taken.
 Triggers that were already in the queue complete with the samples written
@@ -493,7 +693,7 @@ trigger that reaches the queue and the first SPI frame are handled normally.
 Requests that meet
 ------------------
 
-.. list-table::
+.. list-table:: Datapath
    :header-rows: 1
 
    * - Case
@@ -510,26 +710,84 @@ Requests that meet
    * - trigger at a rising or falling edge of ``busy``
      - accepted if a queue entry is free and no BIST is requested, whatever
        ``busy`` shows
-   * - ``BIST_START`` with triggers queued or in flight
-     - triggers already accepted complete and their events are sent; later
-       triggers are refused until the BIST ends; the BIST starts once the
-       queue, the derandomizer and the output are empty
-   * - traffic during a BIST
-     - no bin is written, and triggers are refused; after the BIST the latency
-       buffer counts as unwritten and the derandomizer is empty
+   * - read and write of one derandomizer word
+     - never in one cycle; a word is written again only after the cycle in
+       which it was read
+
+.. list-table:: Registers and commands
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - SPI write of ``LATENCY`` or ``WINDOW`` during a pass
      - the pass keeps the values taken when its trigger entered the queue;
        triggers entering the queue after the write has taken effect use the new
        values
+   * - ``LATENCY`` or ``WINDOW`` write in the cycle in which a trigger enters
+       the queue
+     - the trigger takes the old value
    * - SPI write of ``PEDESTAL`` or ``THRESHOLD`` during a pass
      - the value is applied in the first cycle in which no first pass is
        running, so an event uses one set of values throughout
+   * - two ``PEDESTAL`` or ``THRESHOLD`` writes during one first pass
+     - the later write replaces the held one, and the earlier value is never
+       applied
+   * - SPI read of ``PEDESTAL`` or ``THRESHOLD`` while a write to it is held
+     - returns the old value
    * - SPI read of a register that changes every cycle
-     - a copy from a single cycle
-   * - read and write of one derandomizer word
-     - never in one cycle; a word is written again only after the cycle in
-       which it was read
+     - a copy from a single cycle, so a counter read in the cycle of an event
+       shows the count before it
+   * - SPI write to a counter, ``ID``, ``STATUS`` or ``BIST_FAIL``
+     - ignored, and the register goes on counting or showing its state
+   * - ``CLEAR`` and a counted event in one cycle
+     - ``CLEAR`` wins and the event is not counted. An event one cycle later
+       counts from 0.
+   * - ``CLEAR`` and a frame error being reported
+     - the ``frame_error`` bit is cleared and set again in the next cycle, so
+       a frame error up to about one bin before ``CLEAR`` still shows after it
+   * - ``CLEAR`` and a refused ``LATENCY`` or ``WINDOW`` write
+     - never in one cycle, because each frame writes one register, so the
+       later frame decides ``config_error``
+   * - several commands in one ``CONTROL`` write
+     - all act in the same cycle
    * - ``LINK_RESET`` and ``CORE_RESET`` in one write
      - both resets run together
+   * - ``LINK_RESET`` or ``CORE_RESET`` while the same reset runs
+     - the reset is extended to 16 cycles after the later write
+   * - ``BIST_START`` with triggers queued or in flight
+     - triggers already accepted complete and their events are sent; later
+       triggers are refused until the BIST ends; the BIST starts once the
+       queue, the derandomizer and the output are empty
+   * - ``BIST_START`` and ``CORE_RESET`` in one write, or ``BIST_START``
+       during a core reset
+     - the core reset runs first, and the BIST leaves its wait for the empty
+       core 2 cycles after the reset ends
+   * - ``BIST_START`` and ``LINK_RESET`` in one write
+     - each runs as if written alone
+   * - ``BIST_START`` and ``CLEAR`` in one write
+     - the counters and sticky bits are cleared and the BIST is requested
+   * - ``BIST_START`` while a BIST is requested or running
+     - ignored, so ``BIST_FAIL`` is not cleared and the test is not restarted
+   * - traffic during a BIST
+     - no bin is written, and triggers are refused; after the BIST the latency
+       buffer counts as unwritten and the derandomizer is empty
+   * - ``LINK_RESET`` during a BIST
+     - the BIST continues unchanged
    * - ``CORE_RESET`` during a BIST
-     - the BIST continues; it is not restarted
+     - the BIST continues and is not restarted. In the derandomizer part (the
+       last 10,240 March cycles) the reset stops the derandomizer read capture
+       for its 16 cycles, and the checks in that time compare stale data. A
+       fault can then be missed, and bits 9:8 of ``BIST_FAIL`` can be set
+       without one, so those bits are trusted only from a BIST without a core
+       reset.
+   * - ``rst_n`` during a BIST
+     - the BIST is abandoned and every register returns to its reset value
+   * - SPI write of a configuration register during a BIST
+     - taken as usual. Once the test runs no first pass is left, so
+       ``PEDESTAL`` and ``THRESHOLD`` writes are applied at once.
+   * - SPI read during a BIST
+     - every register can be read, and ``BIST_FAIL`` shows the failures found
+       so far
+   * - read frame that ends after its 8th and before its 16th rising edge of
+       ``spi_sclk``
+     - the next read frame returns 0, and the reads after it are correct

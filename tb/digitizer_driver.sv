@@ -7,6 +7,8 @@ module digitizer_driver (
   input  logic        settled,
   input  int          peer_sync,
   input  real         clk_period,
+  input  int          scan_checks,
+  input  int          capture_checks,
   output int          own_sync,
   output logic        done,
   output int          errors,
@@ -14,6 +16,8 @@ module digitizer_driver (
   output logic        trigger,
   output logic        trigger_busy,
   output logic        trigger_force,
+  output logic        test_mode,
+  output logic        scan_en,
   output logic [9:0]  port0_data,
   output logic [9:0]  port1_data,
   output logic [9:0]  port2_data,
@@ -393,6 +397,24 @@ module digitizer_driver (
         frame_base = cycle + 1;
         running = 1'b1;
       end
+      "stop": begin
+        @(posedge link_clk);
+        #(INPUT_DELAY / 2.0);
+        running = 1'b0;
+      end
+      "test_mode": begin
+        @(posedge link_clk);
+        #(INPUT_DELAY);
+        test_mode = 1'(number(words[1]));
+        scan_en = 1'(number(words[2]));
+      end
+      "test_checks": begin
+        $display("%0.1f ns test mode: %0d scan output checks, %0d capture checks", $realtime, scan_checks,
+                 capture_checks);
+        if (scan_checks < number(words[1]) || capture_checks < number(words[2]))
+          fail($sformatf("%0d scan output and %0d capture checks, expected at least %0d and %0d", scan_checks,
+                         capture_checks, number(words[1]), number(words[2])));
+      end
       "offset":
         offset[number(words[1])] = number(words[2]);
       "wait":
@@ -458,6 +480,8 @@ module digitizer_driver (
     trigger = 1'b0;
     trigger_busy = 1'b0;
     trigger_force = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
     port0_data = '0;
     port1_data = '0;
     port2_data = '0;

@@ -30,6 +30,8 @@ module hodonin_roc_tb;
   logic        spi_cs_n;
   logic        spi_mosi;
   wire         spi_miso;
+  logic        test_mode;
+  logic        scan_en;
 
   hodonin_roc dut (
     .clk         (clk),
@@ -52,8 +54,8 @@ module hodonin_roc_tb;
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
-    .test_mode   (1'b0),
-    .scan_en     (1'b0)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
   );
 
   // link_clk runs slightly faster than clk and out of phase with it
@@ -83,6 +85,8 @@ module hodonin_roc_tb;
   logic        figures;
   logic [7:0]  lanes;
   logic        settled;
+  int          scan_checks;
+  int          capture_checks;
 
   int          write_count;
   logic [6:0]  write_address;
@@ -124,6 +128,8 @@ module hodonin_roc_tb;
     .settled        (settled),
     .peer_sync      (spi_sync),
     .clk_period     (clk_period),
+    .scan_checks    (scan_checks),
+    .capture_checks (capture_checks),
     .own_sync       (digitizer_sync),
     .done           (digitizer_done),
     .errors         (digitizer_errors),
@@ -131,6 +137,8 @@ module hodonin_roc_tb;
     .trigger        (trigger),
     .trigger_busy   (trigger_busy),
     .trigger_force  (trigger_force),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .port0_data     (port0_data),
     .port1_data     (port1_data),
     .port2_data     (port2_data),
@@ -186,6 +194,9 @@ module hodonin_roc_tb;
     .spi_sclk           (spi_sclk),
     .spi_cs_n           (spi_cs_n),
     .spi_miso           (spi_miso),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            ({port3_data[1:0], port2_data[1:0], port1_data[1:0], port0_data[1:0]}),
     .clk_period         (clk_period),
     .core_reset_count   (core_reset_count),
     .core_reset_time    (core_reset_time),
@@ -197,6 +208,8 @@ module hodonin_roc_tb;
     .cut_count          (cut_count),
     .quiet_cycles       (quiet_cycles),
     .in_event           (in_event),
+    .scan_checks        (scan_checks),
+    .capture_checks     (capture_checks),
     .errors             (monitor_errors)
   );
 

@@ -9,6 +9,9 @@ module output_monitor (
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_miso,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
   input  real         clk_period,
   input  int          core_reset_count,
   input  real         core_reset_time,
@@ -20,12 +23,15 @@ module output_monitor (
   output int          cut_count,
   output int          quiet_cycles,
   output logic        in_event,
+  output int          scan_checks,
+  output int          capture_checks,
   output int          errors
 );
 
   localparam real OUTPUT_VALID = 4.0;
   localparam real MISO_SETUP = 40.0;
   localparam int  RESET_STRETCH = 14;
+  localparam int  FLUSH_CYCLES = 1024;
 
   bit          armed;
   int          low_samples;
@@ -58,6 +64,12 @@ module output_monitor (
   real         sclk_rise;
   real         cs_edge;
 
+  real         test_edge;
+  int          flushed;
+  int          since_release;
+  logic [7:0]  last_high;
+  logic        last_busy;
+
   task automatic fail(string text);
     errors++;
     if (errors <= 40)
@@ -77,11 +89,18 @@ module output_monitor (
       reset_edge = $realtime;
     end
 
+  initial
+    forever begin
+      @(test_mode or scan_en);
+      test_edge = $realtime;
+    end
+
   // outputs may change only within 4 ns after a rising edge of out_clk
   initial
     forever begin
       @(out_data or out_valid or busy);
-      if (armed && rst_n === 1'b1 && $realtime != reset_edge && !early_pending
+      if (armed && rst_n === 1'b1 && test_mode !== 1'b1 && $realtime != reset_edge && $realtime != test_edge
+          && !early_pending
           && $realtime - last_rise > OUTPUT_VALID) begin
         early_pending = 1'b1;
         early_change = $realtime;
@@ -152,13 +171,50 @@ module output_monitor (
       low_samples++;
       if (low_samples >= 2) begin
         armed = 1'b1;
-        if (out_valid !== 1'b0 || busy !== 1'b0 || out_data !== 16'h0)
+        // in test mode out_data[7:0] carry the scan outputs
+        if (out_valid !== 1'b0 || busy !== 1'b0 || out_data[15:8] !== 8'h0
+            || (test_mode !== 1'b1 && out_data[7:0] !== 8'h0))
           fail($sformatf("outputs not low during rst_n: valid %b busy %b data %04h", out_valid, busy, out_data));
       end
       drop_partial("rst_n");
       stretch = 0;
       quiet_cycles = 0;
+      flushed = 0;
+      since_release = 0;
+      last_high = out_data[15:8];
+      last_busy = busy;
+    end else if (armed && test_mode === 1'b1) begin
+      low_samples = 0;
+      drop_partial("test mode");
+      stretch = 0;
+      quiet_cycles = 0;
+      since_release++;
+
+      // shift: once every chain has been flushed with zeros, each scan output reads 0
+      if (scan_en === 1'b1) begin
+        flushed = scan_in === 8'h0 ? flushed + 1 : 0;
+        if (flushed > FLUSH_CYCLES) begin
+          scan_checks++;
+          if (out_data[7:0] !== 8'h0)
+            fail($sformatf("scan outputs out_data[7:0] read %02h after %0d shift cycles of zeros", out_data[7:0],
+                           flushed - 1));
+        end
+      end else begin
+        // capture with no trigger: no beat, the upper data bits hold and spi_miso stays low
+        flushed = 0;
+        capture_checks++;
+        if (out_valid !== 1'b0 || out_data[15:8] !== last_high || spi_miso !== 1'b0
+            || (since_release > 20 && busy !== last_busy))
+          fail($sformatf("test mode: valid %b busy %b data %04h spi_miso %b, upper data %02h and busy %b before",
+                         out_valid, busy, out_data, spi_miso, last_high, last_busy));
+      end
+      last_high = out_data[15:8];
+      last_busy = busy;
     end else if (armed) begin
+      flushed = 0;
+      since_release++;
+      last_high = out_data[15:8];
+      last_busy = busy;
       low_samples = 0;
       if ($isunknown({out_valid, busy}) || (out_valid === 1'b1 && $isunknown(out_data)))
         fail($sformatf("unknown output: valid %b busy %b data %04h", out_valid, busy, out_data));
@@ -223,7 +279,7 @@ module output_monitor (
   initial
     forever begin
       @(spi_miso);
-      if (rst_n === 1'b1)
+      if (rst_n === 1'b1 && test_mode !== 1'b1)
         miso_change = $realtime;
     end
 
@@ -282,6 +338,13 @@ module output_monitor (
     sclk_fall = 0.0;
     sclk_rise = 0.0;
     cs_edge = 0.0;
+    test_edge = 0.0;
+    flushed = 0;
+    since_release = 0;
+    last_high = 8'h0;
+    last_busy = 1'b0;
+    scan_checks = 0;
+    capture_checks = 0;
     header_time = 0.0;
     summary_time = 0.0;
     beat_time = 0.0;
