@@ -54,10 +54,10 @@ capture-timing: build/backend/final.odb
 		> build/reports/capture_timing.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|CAPTURE|registers)' build/reports/capture_timing.log; exit $$status
 
 # whole sign-off from a clean checkout: the command on the final database and GDS, then the project's own checks
-# and the hand-off views
+# and the hand-off views; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # The own checks run whatever the command's verdict, and either failure fails the target.
 signoff: backend-finish
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 12 || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
 		power-ir power-em power-em-fault capture-timing pinout-check pinout-fault views || status=1; \
