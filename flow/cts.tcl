@@ -102,16 +102,21 @@ puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
 
 # distant sinks
 # Some upper tree nets reach registers far from their buffer, the output link's along the east pads
-# among them, and their clock slew rose to 196 ps. Each such group gets a buffer of its own.
+# among them, and their clock slew rose to 196 ps. Each such group gets a buffer of its own. The tree
+# builder also clusters SRAM clock pins of macros up to 800 um apart on one leaf, which put 0.69 ns of
+# slew on a derandomizer clock pin at global route, so each macro's distant clock pins get a buffer
+# beside that macro.
 set sink_distance 200.0
 set far_count 0
 set clock_nets [dict create]
 foreach inst [$block getInsts] {
-  if {![is_register [$inst getMaster]]} {
-    continue
-  }
+  set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N} && [$iterm getNet] ne "NULL"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {([is_register $master] && $pin in {CLK GATE GATE_N}) || ([$master isBlock] && [regexp {CLK$} $pin])} {
       dict set clock_nets [[$iterm getNet] getId] [$iterm getNet]
     }
   }
@@ -127,24 +132,29 @@ foreach net [dict values $clock_nets] {
     continue
   }
   lassign [lrange [$driver getAvgXY] 1 2] x0 y0
-  set far {}
-  set x_sum 0
-  set y_sum 0
+  set groups [dict create]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![is_register [[$iterm getInst] getMaster]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || !([is_register $master] || [$master isBlock])} {
       continue
     }
     lassign [lrange [$iterm getAvgXY] 1 2] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) > $sink_distance} {
-      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set x_sum [expr {$x_sum + $x1}]
-      set y_sum [expr {$y_sum + $y1}]
+      set group [expr {[$master isBlock] ? [[$iterm getInst] getName] : "registers"}]
+      dict lappend groups $group [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x1 $y1]
     }
   }
-  if {[llength $far]} {
-    set location [list [ord::dbu_to_microns [expr {round($x_sum / [llength $far])}]] \
-      [ord::dbu_to_microns [expr {round($y_sum / [llength $far])}]]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location -buffer_name clock_far_$far_count
+  dict for {group sinks} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+      set x_sum [expr {$x_sum + [lindex $sink 1]}]
+      set y_sum [expr {$y_sum + [lindex $sink 2]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x_sum / [llength $sinks])}]] \
+      [ord::dbu_to_microns [expr {round($y_sum / [llength $sinks])}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $sinks {lindex $sink 0}] -location $location \
+      -buffer_name clock_far_$far_count
     incr far_count
   }
 }
