@@ -655,7 +655,8 @@ registers see about the insertion delay of the core registers and not a full
 core leaf on top of their own tree. A register that lies more than 200 um from
 the tree buffer that drives it gets a buffer of its own beside it, which keeps
 the clock slew within 150 ps at the typical corner on the east output
-registers.
+registers. The same holds for the SRAM clock pins, one buffer a macro, because
+the tree builder clustered clock pins of macros up to 800 um apart on one leaf.
 
 ``out_clk`` is taken from the leaf net of the ``out_valid`` register. Delay
 cells after each output register are added one corner at a time until the
