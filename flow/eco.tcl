@@ -35,6 +35,11 @@ proc open_items {} {
 foreach corner {slow fast} {
   read_spef -corner $corner $backend(build)/route.$corner.spef
 }
+
+# Nets that the repair creates or changes have no extracted parasitics. Without a source of estimates
+# they were timed with no wire at all: a drive-1 buffer 900 um from an SRAM data pin read 0.07 ns of slew
+# and routed to 2.37 ns. They are estimated from placement instead.
+est::set_parasitics_src placement
 report_stage_timing eco_before
 set items [open_items]
 puts "open before the ECO: $items"
