@@ -161,3 +161,29 @@ the moved port pins), the router's checker and the trace for opens and shorts,
 and antennas. These need a full signoff run on a layout built by the flow.
 A first version kept the whole bar in the database, which put 146 signal
 wire boxes above Metal5 on the 73 signal pads. The database now has none.
+
+Closure trial
+-------------
+
+The change was then run through the flow on the closure trial of the frozen
+outline (``runs/closure.rst``): its finish step, stream, seal ring and fill,
+followed by ``signoff run --only drc,lvs,routing,antenna`` and
+``--only slack,clocks,electrical`` on that layout. The fill reported Activ
+36.9% and GatPoly 17.3%. The command gave::
+
+    PASS  antenna      1 of 1 items passed, 60 s
+    PASS  routing      6 of 6 items passed, 900 s
+    PASS  lvs          26 of 26 items passed, 1561 s
+    PASS  drc          3 of 3 items passed, 4316 s
+
+with no ``Pad.fR`` note, so no marker was left to be noted. The electrical
+check, however, now judged the 20 board-side pins of the bond pads
+(``IO_BOND_pad_out_data[10].u_pad.u_cell/pad`` and the rest, 1.696 ns at the
+slow corner against the 1.0 ns data limit), which the layout without bars
+leaves unjudged with the pad pins that face the board::
+
+    fail slew/func/slow_1p08V_125C: 20 pins over; worst IO_BOND_pad_out_data[10].u_pad.u_cell/pad 1.696 ns (at most 1)
+
+The change is therefore not in the release. It needs the bond pads' own pins
+held like the pad pins that face the board, and the release run had already
+passed its finish step when these results came in.
