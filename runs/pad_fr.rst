@@ -177,13 +177,15 @@ followed by ``signoff run --only drc,lvs,routing,antenna`` and
     PASS  drc          3 of 3 items passed, 4316 s
 
 with no ``Pad.fR`` note, so no marker was left to be noted. The electrical
-check, however, now judged the 20 board-side pins of the bond pads
+check judged the 20 board-side pins of the bond pads
 (``IO_BOND_pad_out_data[10].u_pad.u_cell/pad`` and the rest, 1.696 ns at the
-slow corner against the 1.0 ns data limit), which the layout without bars
-leaves unjudged with the pad pins that face the board::
+slow corner against the 1.0 ns data limit). The release layout, which has no
+bars, fails on the same 20 pins with the same figures, so this comes from the
+data limit and the sign-off configuration, which lists the pad cells' own
+board-side pins but not the bond pads' (see the closure record), and not from
+the bars.
 
-    fail slew/func/slow_1p08V_125C: 20 pins over; worst IO_BOND_pad_out_data[10].u_pad.u_cell/pad 1.696 ns (at most 1)
-
-The change is therefore not in the release. It needs the bond pads' own pins
-held like the pad pins that face the board, and the release run had already
-passed its finish step when these results came in.
+The change passed every check that it can touch on the trial, but it is not
+in the release: the release run had already passed its finish step when these
+results came in, and the release layout has to stay the one that its commit
+rebuilds. It is left for the next layout.

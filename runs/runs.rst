@@ -44,3 +44,30 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted
      - 767,370
      - ``full_signoff.rst``
+   * - frozen outline, three placements
+     - global route after placement
+     - -0.92 to +0.008 (ideal clocks)
+     - not compared
+     - not compared
+     - 0
+     - not run
+     - 666,260 (against the keep-out)
+     - ``derandomizer_position.rst``
+   * - closure trial
+     - GDS, sealed and filled
+     - +0.629 (func)
+     - 0
+     - +0.061 (func, fast)
+     - 0
+     - 0 counted
+     - not recorded
+     - ``closure.rst``, ``pad_fr.rst``
+   * - release
+     - GDS, sealed and filled
+     - +0.641 (func), +1.052 (shift)
+     - 0
+     - +0.044 (func and shift, fast)
+     - 0
+     - 0 counted
+     - 785,111
+     - ``closure.rst``

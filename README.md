@@ -7,74 +7,105 @@ window of 4 to 32 bins, 32 peak-finder lanes measure every strip, and the kept
 strips leave as packed events through a two-SRAM derandomizer on a 16-bit
 output with a forwarded clock. Configuration and a March C- memory BIST are
 reached over SPI. The chip has 93 pads around a digital core with ten SRAM
-macros, and runs at 100 MHz.
+macros on a 3008 um die, and runs at 100 MHz.
 
 <img src="runs/layout.png" width="360" alt="final hodonin-roc layout">
 
-The design is not signed off. It has been taken from RTL to a sealed and
-filled GDS twice, and the second layout has been through one complete
-sign-off run in both modes. What that run still finds stands in
-`signoff/pending`: three hold misses of one endpoint each (20 to 35 ps), slew
-on 18 SRAM input pins and capacitance on 4 pins, and the mutant bar.
 
-## RTL freeze
 
-The RTL is frozen as of the full sign-off run. Later RTL changes need a reason
-from a report, a review or a failing test. The core side derived from that
-run's measured cell area (0.767 mm2 of standard cells and 1.903 mm2 of
-macros, at 52% utilization) is 2268 um, above the macro rows' floor of 2203
-um, so the die is 3008 um square (9.048 mm2). The derivation is in the
-specification's Floorplan section. The layout of the sign-off run still has
-the first outline, a 2240 um core in a 2980 um die, at 53.3%.
+
+## Release 1.0
+
+Release 1.0 is the layout of the frozen outline built by one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty `build/` (the release
+run, `runs/closure.rst`). The run started from commit c8af78d. The ECO fix of
+commit 60d8732, which changes only `flow/eco.tcl` and `flow/eco_shift.tcl`,
+reached the clone while the run was in detailed routing, ahead of its ECO
+stage, so every stage ran once with the scripts of commit 60d8732 and later
+commits rebuild the same layout. Its figures are in `runs/signoff.csv`.
+
+**The design is not signed off.** The command's verdict on the release run is
+SIGNOFF FAIL, on the electrical item below, which was not on its pending list when it ran; with that row added, electrical and clocks read OPEN. LVS, DRC, routing, antenna, setup and hold in both modes at every
+corner, gate-level simulation (BIST and the workload on the final netlist),
+equivalence, crossings, power and IR drop pass, and so does every own check.
+Three items stay open, each with its figure and cause in `signoff/pending`:
+
+* electrical: the 20 board-side pins of the output bond pads read 1.696 ns of
+  slew at the slow corner under the 8 pF board load, against the 1.0 ns data
+  limit that the SDC sets on the whole design. No core, SRAM or clock pin is
+  over a limit. The pad cells' own board-side pins are exempt in the sign-off
+  configuration, but the command does not accept the bond pads' pins there.
+* clocks: 298 ps of clock slew at the typical corner (limit 150 ps) on the
+  clock pin of one lockup latch, `scan_chain7_lockup7`, in both modes.
+* mutants: 25 of 30 caught against a bar of 26, after three rounds of bench
+  work; each of the five survivors has a reason checked against the RTL.
+
+The pad-exit change that clears the 1,114 noted `Pad.fR` markers passed DRC,
+LVS, routing and antenna on the closure trial, and is left for the next
+layout (`runs/pad_fr.rst`).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.762 ns at slow | full sign-off |
-| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func: +0.008, -0.016, -0.020 ns (one SRAM address pin); shift: -0.035 ns at slow (one scan input) | full sign-off |
-| output to forwarded clock, 8 pF | 4.0 ns | output setup at least +1.25 ns at slow (the worst output is `spi_miso`), output hold +0.236 ns at fast | full sign-off |
-| utilization, cells and macros over the core | 52% | 53.3% on the 2240 um core; 51.9% on the frozen 2268 um core | full sign-off |
-| cells | about 31,000 | 31,095 logic cells at 32 lanes (30,448 at 16) | full sign-off, trial placement |
-| static IR drop at 1.25 times peak power | 2% a rail (1.6% at peak) | 0.30% VDD, 0.20% VSS at 90.38 mW | full sign-off |
-| current density at 1.25 times peak power | 60% of the LEF's DC limit | worst 43.5% of the limit (Metal1) | `make power-em` on the full sign-off |
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.641 ns at slow (+2.516 typical, +3.517 fast) | release |
+| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.181, +0.094, +0.044 ns; shift +0.181, +0.094, +0.044 ns | release |
+| scan shift at 25 MHz | no negative slack | setup +1.052 ns at slow | release |
+| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | release |
+| utilization, cells and macros over the core | 52% | 52.3% (785,111 um2 of cells) | release |
+| cells | about 31,000 | 31,095 logic cells at 32 lanes | release |
+| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.28% VDD at 90.87 mW | release |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | release, `make power-em` |
+| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.483 ns at slow | release, `make backend-clock-check` |
+| clock-pin slew at typical (sign-off) | 150 ps | 298 ps on one lockup latch, all other pins within | release |
+| data slew | 1.0 ns and each pin's Liberty limit | no core, SRAM or clock pin over; 20 bond-pad board pins at 1.696 ns | release |
 | sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench `workload` |
 | trigger pad to first word, empty queue | 64 cycles | 13 | bench `workload` |
 | peak-finder lanes | 16 to 32 | 32 | bench `workload` |
-| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; the shift passes through all eight chains of the final netlist | full sign-off, `make backend-scan-shift` |
-| DRC and LVS | clean | 0 markers counted, LVS 26 of 26 | full sign-off |
-| sign-off | SIGNOFF PASS | not reached: slack and electrical open on the pending list, mutants open | full sign-off |
+| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | release, `make backend-scan-shift` |
+| DRC and LVS | clean | 0 markers counted, LVS 26 of 26 | release |
+| mutants | 26 of 30 | 25 of 30 | release |
+| sign-off | SIGNOFF PASS | not reached | release |
 
-The figures come from `runs/full_signoff.rst`, `runs/trial_placement.rst`
-and the bench runs of `signoff run`; `runs/signoff.csv` holds the recorded
-figures. `LANES` is 32, the lane count whose synthesis comes nearest the
-planned 31,000 cells.
+"release" is the release run of `runs/closure.rst`, recorded in
+`runs/signoff.csv`. `LANES` is 32, the lane count whose synthesis comes
+nearest the planned 31,000 cells.
 
-## Closed and open
+## Open items
 
-Closed: the specification and interface, the reference model, the full RTL,
-the self-checking bench (ten runs, all passing), coverage of lines and
-branches (99.5% and 97.5%), the SBY proof that the core never pops more
-triggers than were pushed, and the back end from synthesis to a sealed and
-filled GDS (floorplan, scan stitching, power grid, placement, clock trees,
-test-mode repair, routing, ECO, fill). In the full sign-off run LVS, DRC,
-routing, gate-level simulation (the BIST and the sustained workload),
-equivalence, the RTL match, crossings, structure, antenna, clocks, grid, IR
-drop and power pass. The project's own checks pass on the final database: the
-floorplan and keep-out check with the scan chains traced in the layout, the
-scan shift on the final netlist, the clock trunk rule, scan-capture hold
-between the former clock domains (the design review's case S3) and
-electromigration; the four-state simulation passes on the synthesized
-netlist. Each own check has a fault case that it is seen to fail on.
+The rows of `signoff/pending` stand for the three items above, with their
+figures, causes and the attempts made. Other weaknesses found and not fixed:
 
-Open, each with its figure in `signoff/pending`:
+* A core reset during a BIST stops the derandomizer's read capture for 16
+  cycles and can report a good memory as failing; the integration notes say
+  not to issue one while a BIST runs.
+* A read frame cut after its 8th and before its 16th clock edge makes the next
+  SPI read return 0 (Interface, Registers).
+* The power figures average the whole bench workload run, of which the
+  sustained phase is 64%; at the sustained phase alone the output pads draw
+  about 1.5 times more (Power report).
+* The `out_clk` arcs of the Liberty views are not usable.
+* The ECO routes every signal net again, so its margins cover the change that
+  the second routing brings (`runs/eco_margins.rst`).
 
-* slack: hold of -0.020 ns at one SRAM address pin (func and shift, typical
-  and fast) and -0.035 ns at the scan input of chain 6 (shift, slow);
-* electrical: slew on 18 SRAM input pins (worst 1.196 ns against 0.595 ns)
-  and capacitance on 4 pins (worst 316 fF against 300 fF), at the slow corner;
-* mutants: 24 of 30 caught against a bar of 26; the six survivors change
-  nothing that the pads show.
+## Hand-off
+
+`make views` builds the hand-off views of the final layout into `build/views/`,
+and `make signoff` builds them too. None of them is committed.
+
+| View | File | Use |
+|---|---|---|
+| layout | `hodonin_roc.gds` | sealed, filled GDS for tape-out and package design |
+| abstract | `hodonin_roc.lef` | die outline and obstructions, signal pins on the bond pads' Metal5 and supply pins on TopMetal2, for package and board assembly |
+| netlist | `hodonin_roc.v`, `hodonin_roc.power.v` | final gate-level netlist without and with supply pins, for gate-level simulation and LVS |
+| parasitics | `hodonin_roc.{slow,typ,fast}.spef` | extracted RC as sign-off extracts it, capacitance scaled by 1.12, 1 and 0.88, resistance unscaled |
+| timing models | `hodonin_roc.{slow,typ,fast}.lib` | Liberty of the chip in `func` mode for board and system timing, written without board drivers; the `out_clk` arcs are not usable (see Open items) |
+| constraints | `hodonin_roc.{func,shift,capture}.sdc` | the constraints of each mode |
+
+The documents in `doc/` go with them: the specification, the interface with
+its register map, the integration notes, the pinout (generated from the final
+database by `make pinout`), the power report (generated from a sign-off run by
+`make power-report`) and the design review.
 
 ## Tools
 
@@ -101,22 +132,24 @@ shift and four-state simulations with their fault cases, and
 
 ## Sign-off
 
-    make signoff
+    make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (about 100 minutes on 6 to 8 threads), runs `signoff run
-signoff/hodonin_roc.toml` on them (about 70 minutes, most of it in the DRC
-decks), and then the project's own checks: the floorplan check on the placed
-and on the final database with its fault cases, the scan shift on the
-stitched and on the final netlist, the four-state simulation, the clock trunk
-check, the power run with the electromigration check, and the scan-capture
-hold check. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+final database and GDS (about 165 minutes on 6 threads in the release run),
+runs `signoff run signoff/hodonin_roc.toml` on them (about 70 minutes, most
+of it in the DRC decks), and then the project's own checks: the floorplan
+check on the placed and on the final database with its fault cases, the scan
+shift on the stitched and on the final netlist, the four-state simulation,
+the clock trunk and clock slew check, the power run with the
+electromigration check, the scan-capture hold check and the pinout's
+supply-pad rule, and it builds the hand-off views. Only `SIGNOFF PASS` from
+`signoff` counts as signed off.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface and register map, integration notes, pinout, power report, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and its bus models |
 | `tests/cases/` | command files of the bench and the model's replay case |
