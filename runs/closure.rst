@@ -74,7 +74,11 @@ without bars. They are the board-side pins of the output bond pads, on the
 board net of each pad, where the SDC's design-wide 1.0 ns data limit applies
 and the sign-off configuration cannot list them (the command takes only macro
 and pad pins under ``[[timing.macro_pin]]``). No core, SRAM or clock pin is
-over any limit. The row was added after the run.
+over any limit. The row was added after the run, and
+``signoff run --only electrical,clocks`` on the same database then gave::
+
+    OPEN  electrical   15 of 19 items passed, 66 s
+    OPEN  clocks       14 of 16 items passed, 104 s
 
 .. list-table:: Slack (ns), second layout (full sign-off) and release run
    :header-rows: 1
@@ -153,8 +157,9 @@ fast corner runs inside the trigger queue, from ``intake_number[9]`` to
 ``entries[161]`` (``runs/closure/func_hold_fast_worst.txt``).
 
 The own checks (``runs/closure/own_checks.txt``) ran on the same database
-while the command ran, and ``make signoff`` runs them again after it. All
-pass: the floorplan check on the stitched and on the routed database
+while the command ran, and ``make signoff`` ran them again after it, with the
+same results; the whole target took 237 minutes and ended with status 1 from
+the command's verdict alone. All pass: the floorplan check on the stitched and on the routed database
 (utilization 52.3% against 52.0 +- 1.0), the TopMetal2 spacing, the scan
 shift through all eight chains of the stitched and of the final netlist, the
 four-state simulation, the clock trunk rule and the clock slew at every tree

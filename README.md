@@ -25,7 +25,7 @@ stage, so every stage ran once with the scripts of commit 60d8732 and later
 commits rebuild the same layout. Its figures are in `runs/signoff.csv`.
 
 **The design is not signed off.** The command's verdict on the release run is
-SIGNOFF FAIL, on the electrical item below, which was not on its pending list when it ran; with that row added, electrical and clocks read OPEN. LVS, DRC, routing, antenna, setup and hold in both modes at every
+SIGNOFF FAIL, on the electrical item below, which was not on its pending list when it ran; with that row added, `signoff run --only electrical,clocks` on the same database reads OPEN for both. LVS, DRC, routing, antenna, setup and hold in both modes at every
 corner, gate-level simulation (BIST and the workload on the final netlist),
 equivalence, crossings, power and IR drop pass, and so does every own check.
 Three items stay open, each with its figure and cause in `signoff/pending`:
