@@ -11,9 +11,6 @@ macros on a 3008 um die, and runs at 100 MHz.
 
 <img src="runs/layout.png" width="360" alt="final hodonin-roc layout">
 
-
-
-
 ## Release 1.0
 
 Release 1.0 is the layout of the frozen outline built by one `make signoff
@@ -25,8 +22,10 @@ stage, so every stage ran once with the scripts of commit 60d8732 and later
 commits rebuild the same layout. Its figures are in `runs/signoff.csv`.
 
 **The design is not signed off.** The command's verdict on the release run is
-SIGNOFF FAIL, on the electrical item below, which was not on its pending list when it ran; with that row added, `signoff run --only electrical,clocks` on the same database reads OPEN for both. LVS, DRC, routing, antenna, setup and hold in both modes at every
-corner, gate-level simulation (BIST and the workload on the final netlist),
+SIGNOFF FAIL, on the electrical item below, which was not on its pending list
+when it ran. With that row added, `signoff run --only electrical,clocks` on
+the same database reads OPEN for both. LVS, DRC, routing, antenna, setup and
+hold in both modes at every corner, gate-level simulation (BIST and the workload on the final netlist),
 equivalence, crossings, power and IR drop pass, and so does every own check.
 Three items stay open, each with its figure and cause in `signoff/pending`:
 
