@@ -54,7 +54,10 @@ Release run
 The back end took from 18:42 to 21:27 on 6 threads (global route 62 minutes,
 most of it in hold repair of the SRAM address pins; detailed route 42; ECO
 35; fill 23), and the command 68 minutes with 12 jobs, 59 of them in the DRC
-decks. Its summary (``runs/closure/signoff_summary.txt``)::
+decks. The layout picture of its final database is ``runs/layout.png``. Its
+summary is in ``runs/closure/signoff_summary.txt`` (the lock check had nothing
+to compare in the clone and read N/A; that line is left out), and reads in
+part::
 
     FAIL  electrical   15 of 19 items passed, 76 s
             fail slew/func/slow_1p08V_125C: 20 pins over; worst IO_BOND_pad_out_data[10].u_pad.u_cell/pad 1.696 ns (at most 1)
