@@ -106,8 +106,56 @@ puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
 # builder also clusters SRAM clock pins of macros up to 800 um apart on one leaf, which put 0.69 ns of
 # slew on a derandomizer clock pin at global route, so each macro's distant clock pins get a buffer
 # beside that macro.
+# The distant registers of one net are split into groups that no chain of registers, each within
+# link_distance of the next, joins, and each group gets its own buffer at its centre. With one
+# buffer for all of a net's distant registers, a lockup latch placed 530 um from five other distant
+# flip-flops got a buffer at their centre, 458 um away, and 298 ps of clock slew at the typical
+# corner (release 1.0 sign-off). The output link's registers along the east pads stay one group:
+# split by distance from a centre, they put more buffer inputs on their long leaf net and raised
+# the slew at the out_clk pad's input, which hangs on that net.
 set sink_distance 200.0
+set link_distance 200.0
 set far_count 0
+proc sink_centre {sinks} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach sink $sinks {
+    set x_sum [expr {$x_sum + [lindex $sink 1]}]
+    set y_sum [expr {$y_sum + [lindex $sink 2]}]
+  }
+  return [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+}
+proc sink_components {sinks link} {
+  set limit [expr {$link * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set count [llength $sinks]
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  # single linkage: merge the groups of every two sinks within the link distance
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $sinks $i] - xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $sinks $j] - xj yj
+      if {abs($xi - $xj) + abs($yi - $yj) <= $limit} {
+        set from [lindex $group $j]
+        set to [lindex $group $i]
+        if {$from != $to} {
+          for {set k 0} {$k < $count} {incr k} {
+            if {[lindex $group $k] == $from} {
+              lset group $k $to
+            }
+          }
+        }
+      }
+    }
+  }
+  set components [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend components [lindex $group $i] [lindex $sinks $i]
+  }
+  return [dict values $components]
+}
 set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -144,15 +192,17 @@ foreach net [dict values $clock_nets] {
       dict lappend groups $group [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x1 $y1]
     }
   }
-  dict for {group sinks} $groups {
-    set x_sum 0
-    set y_sum 0
-    foreach sink $sinks {
-      set x_sum [expr {$x_sum + [lindex $sink 1]}]
-      set y_sum [expr {$y_sum + [lindex $sink 2]}]
+  if {[dict exists $groups registers]} {
+    set register_sinks [dict get $groups registers]
+    dict unset groups registers
+    set cluster_index 0
+    foreach cluster [sink_components $register_sinks $link_distance] {
+      dict set groups registers_$cluster_index $cluster
+      incr cluster_index
     }
-    set location [list [ord::dbu_to_microns [expr {round($x_sum / [llength $sinks])}]] \
-      [ord::dbu_to_microns [expr {round($y_sum / [llength $sinks])}]]]
+  }
+  dict for {group sinks} $groups {
+    set location [lmap value [sink_centre $sinks] {ord::dbu_to_microns [expr {round($value)}]}]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $sinks {lindex $sink 0}] -location $location \
       -buffer_name clock_far_$far_count
     incr far_count
