@@ -35,12 +35,15 @@ PIECE_PITCH = MAX_SIZE + METAL_SPACE
 PIECE_TARGET = 0.40
 DITHER = [[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]
 
-# Activ and GatPoly fill go where no cell stands: two 3.4 um Activ squares and one 5 x 1.4 um GatPoly
-# bar a 10 x 7 um unit, which keeps 1.1 um between the two layers (AFil.c, GFil.d).
+# Activ and GatPoly fill go where no cell stands, in rows on a 5.42 x 10 um grid: a 5 um Activ square and,
+# 1.1 um above it, a 4.62 x 2.8 um GatPoly bar. The grid keeps the fill spaces (AFil.b, GFil.c) and 1.1 um
+# between the two layers (AFil.c, GFil.d), so every shape that fits is placed on its own. Much of this
+# ground is the narrow band outside the bond pads, where whole units of both layers leave Activ at its
+# 35% floor.
 FRONT_CLEAR = [((1, 0), 1.1), ((5, 0), 1.1), ((6, 0), 1.1), ((31, 0), 1.1), ((14, 0), 1.1), ((7, 21), 1.1),
                ((28, 0), 1.1), ((26, 0), 1.1)]
-FRONT_PATTERN = [(1, 0.0, 0.0, 3.4, 3.4), (1, 5.0, 0.0, 3.4, 3.4), (5, 0.0, 4.5, 5.0, 1.4)]
-FRONT_PITCH = (10.0, 7.0)
+FRONT_PATTERN = [(1, 0.0, 0.0, 5.0, 5.0), (5, 0.0, 6.1, 4.62, 2.8)]
+FRONT_PITCH = (5.42, 10.0)
 
 DENSITY_WINDOW = 800.0
 DENSITY_STEP = 400.0
@@ -192,12 +195,9 @@ def fill_front():
             continue
         for key, space in FRONT_CLEAR:
             free -= db.Region(top.begin_shapes_rec_touching(layout.layer(*key), search)).sized(micron(space, dbu))
-        # Each unit is kept whole, so both layers keep their spaces to each other.
         shapes = units(box, FRONT_PITCH, FRONT_PATTERN, dbu)
-        frame = units(box, FRONT_PITCH, [(0, 0.0, 0.0, FRONT_PITCH[0] - 1.1, FRONT_PITCH[1] - 1.1)], dbu)[0]
-        whole = frame.inside(free)
         for layer in placed:
-            placed[layer] += shapes[layer].interacting(whole)
+            placed[layer] += shapes[layer].inside(free)
     return {(1, 22): placed[1], (5, 22): placed[5]}, 0
 
 
@@ -270,6 +270,12 @@ if __name__ == "__main__":
         shapes = db.Region(seal.top_cell().begin_shapes_rec(index))
         if not shapes.is_empty():
             top.shapes(layout.layer(info.layer, info.datatype)).insert(shapes)
+    # top metal parts of the bond pad exits, which the database leaves out
+    with open(arguments.blockages) as stream:
+        bars = json.load(stream).get("exit_bars", [])
+    for layer in (126, 134):
+        for bar in bars:
+            top.shapes(layout.layer(layer, 0)).insert(db.Box(*[micron(value, layout.dbu) for value in bar]))
     for name, path, counts, dropped, report in results:
         part = db.Layout()
         part.read(path)
