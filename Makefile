@@ -60,5 +60,6 @@ signoff: backend-finish
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
+		backend-board-check backend-board-check-fault \
 		power-ir power-em power-em-fault capture-timing pinout-check pinout-fault views || status=1; \
 	exit $$status

@@ -17,7 +17,7 @@ define backend_run
 	$(2) $(BACKEND_OPENROAD) $(1) > $(BACKEND_BUILD)/logs/$(3).log 2>&1 || { tail -30 $(BACKEND_BUILD)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: backend-cts backend-global-route backend-route backend-eco backend-finish backend-timing \
+.PHONY: backend-cts backend-global-route backend-route backend-eco backend-finish backend-timing backend-board-check backend-board-check-fault \
 	backend-clock-check backend-clock-check-fault backend-floorplan-check backend-scan-shift backend-clean
 
 # clock trees, timing repair in both modes, then the output link's hold one corner at a time
@@ -113,6 +113,35 @@ backend-clock-check-fault: $(BACKEND_BUILD)/cts.odb
 		status=$$?; cat $(BACKEND_BUILD)/logs/check_clock_tree_fault.log; \
 		test $$status -ne 0 && grep -q '^FAIL trunk_rule' $(BACKEND_BUILD)/logs/check_clock_tree_fault.log \
 		&& grep -q '^FAIL clock_slew/func/slow' $(BACKEND_BUILD)/logs/check_clock_tree_fault.log
+
+# parasitics of the final database, extracted as sign-off extracts them
+$(BACKEND_BUILD)/final.slow.spef: $(BACKEND_BUILD)/final.gds flow/final_parasitics.tcl
+	$(call backend_run,flow/final_parasitics.tcl,,final_parasitics)
+
+# slew against the constraints' limits at every corner and mode: pins over a limit pass only on the
+# board nets of the pad pins listed under [[timing.macro_pin]], within the pad's transition tables.
+# It stands in for sign-off's slew items, which refuse the bond pads' pins in that list.
+BACKEND_BOARD_CHECK = $(PYTHON) scripts/check_board_pins.py --odb $(BACKEND_BUILD)/final.odb \
+	--spef $(BACKEND_BUILD)/final.CORNER.spef --config $(SIGNOFF_CONFIG)
+
+backend-board-check: $(BACKEND_BUILD)/final.slow.spef
+	$(BACKEND_BOARD_CHECK) --sdc func=constraints/hodonin_roc.func.sdc --sdc shift=constraints/hodonin_roc.shift.sdc \
+		| tee $(BACKEND_BUILD)/reports/check_board_pins.txt; exit $${PIPESTATUS[0]}
+
+# the same check with the spi_miso pad left out of the list, and with a design limit of 0.3 ns that
+# core pins break, each of which it must refuse
+backend-board-check-fault: $(BACKEND_BUILD)/final.slow.spef
+	$(BACKEND_BOARD_CHECK) --sdc func=constraints/hodonin_roc.func.sdc --corners slow --drop u_pad_spi_miso \
+		> $(BACKEND_BUILD)/logs/check_board_pins_fault_list.log 2>&1; \
+		status=$$?; cut -c1-300 $(BACKEND_BUILD)/logs/check_board_pins_fault_list.log; \
+		test $$status -ne 0 && grep -q '^FAIL board_pins/func/slow: .*spi_miso' $(BACKEND_BUILD)/logs/check_board_pins_fault_list.log
+	sed 's/^set_max_transition 1.0 \[current_design\]/set_max_transition 0.3 [current_design]/' \
+		constraints/hodonin_roc.func.sdc > $(BACKEND_BUILD)/fault_data_slew.sdc
+	grep -q '^set_max_transition 0.3 \[current_design\]' $(BACKEND_BUILD)/fault_data_slew.sdc
+	$(BACKEND_BOARD_CHECK) --sdc func=$(BACKEND_BUILD)/fault_data_slew.sdc --corners slow \
+		> $(BACKEND_BUILD)/logs/check_board_pins_fault_limit.log 2>&1; \
+		status=$$?; cut -c1-300 $(BACKEND_BUILD)/logs/check_board_pins_fault_limit.log; \
+		test $$status -ne 0 && grep -q '^FAIL board_pins/func/slow: .*off the board nets' $(BACKEND_BUILD)/logs/check_board_pins_fault_limit.log
 
 # floorplan, keep-out, TopMetal2 spacing and chain check on the final database
 backend-floorplan-check: $(BACKEND_BUILD)/final.gds
