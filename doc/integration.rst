@@ -413,11 +413,12 @@ Bonding and package
    * - pad cells
      - 80 um wide and 180 um deep
    * - bond pads
-     - 70 um square (``bondpad_70x70``), one outside each pad cell
+     - 70 um square (``bondpad_70x70``), one outside each pad cell, 4 um
+       from it with a bar of its net between them
    * - edge to bond pad
-     - 70 um, which holds the seal ring
+     - 66 um, which holds the seal ring
    * - bond pad to core
-     - 70 um bond pad, 180 um pad row and 50 um for the core ring
+     - 70 um bond pad, 4 um bar, 180 um pad row and 50 um for the core ring
 
 The die and core sizes of the current layout, the bond pad centres and the
 smallest bond pad pitch of each side are read from the final database into the

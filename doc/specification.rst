@@ -481,6 +481,12 @@ square, 9.048 mm2 (the first layout's is 2980 um, 8.880 mm2). A side then has
 3008 - 2 x (140 + 180) = 2368 um between the corner cells, room for 29 pads of
 80 um against 27 on the longest side.
 
+Each bond pad stands 4 um out from its pad cell, and a 70 x 4 um bar of its
+net on Metal2 to TopMetal2 fills the gap, so that the metal leaving the pad
+runs on for 7 um (the cell's 3 um strip and the bar), as the kit's recommended
+rule ``Pad.fR`` asks. The bond pad keeps 29.6 um to the seal ring
+(``runs/pad_fr.rst``).
+
 Placement
 ~~~~~~~~~
 
@@ -597,6 +603,21 @@ The constraints of every mode set two transition limits. The timer takes the
 tighter of these and each pin's Liberty limit. The board-side pins of the
 output pads are judged against their delay tables' range instead.
 
+The data limit is set on the whole design, because the timer offers no
+narrower object for it: ``set_max_transition`` takes a design, ports or
+clocks, and a data-path limit on the clocks reaches the output board nets as
+well, since their pins carry the launching clock. It therefore reaches the
+three pins of each output board net: the pad cell's ``pad`` pin, the bond
+pad's pin and the port. The 30 mA pad is the strongest of the kit, and at the
+8 pF board load its edge takes about 1.7 ns at the slow corner at the bond pad,
+inside its transition tables (14.2 ns at their far end). The sign-off
+configuration relieves the pad cells' pins under ``[[timing.macro_pin]]``. The
+bond pads' pins cannot be listed there (the sign-off command takes no pin of
+the platform's ``bondpad_70x70``, a LEF cover cell), so the project's board-net
+check (``make backend-board-check``) judges them: at every corner and mode,
+each pin over a transition limit must be on the board net of a listed pad pin
+and within the pad's transition tables, and every other pin within its limit.
+
 The data limit is 1.0 ns, a tenth of the period. The registers' setup and hold
 tables at the slow corner are characterized at input transitions of 0.019,
 0.516, 1.263 and 2.507 ns. At 1.0 ns the setup time of ``sg13g2_sdfrbpq_1``
@@ -612,6 +633,13 @@ The trees are built to meet it at the slow corner. Each clock pad drives a
 single ``sg13g2_buf_16`` beside it, because the pad's own output rose in
 0.54 ns at the slow corner when it drove the root buffer and the repeater
 chains directly.
+
+The clock tree builder clusters sinks by place, and the tree stage then gives
+registers more than 200 um from their driver a buffer of their own. These
+distant registers are split into groups linked by steps of at most 200 um, and
+each group gets one buffer at its centre. A single buffer for all of a net's
+distant registers served a lockup latch 458 um away (298 ps of clock slew at
+the typical corner, against sign-off's 150 ps).
 
 Timing closure
 --------------
