@@ -74,7 +74,14 @@ unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $backend(reports)/global_route_repair_congestion.rpt
+# The incremental router reroutes only the nets that repair changed. On the second release run it
+# ended with overflow (GRT-0116) where the first full route had none, so the stage then routes every
+# net again from scratch, and stops only if that route overflows too.
+if {[catch {global_route -end_incremental -congestion_report_file $backend(reports)/global_route_repair_congestion.rpt} message]} {
+  puts "incremental route after repair: $message"
+  global_route -congestion_report_file $backend(reports)/global_route_full_congestion.rpt -verbose
+  puts "full route after repair: no overflow"
+}
 
 # antennas
 keep_sram_repeaters 0
