@@ -174,6 +174,10 @@ pinout's supply-pad rule. Each fault case failed as it must.
 Left open
 ---------
 
+The next run on the frozen outline is ``runs/second_release.rst``, which
+took up the first two items below and records what they gave.
+
+
 * electrical, the bond pads' board pins: the data limit has to stop at the
   board nets. Not attempted in this run.
 * clocks, one lockup latch: it was moved beside the flop that it feeds to take

@@ -62,7 +62,7 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted
      - not recorded
      - ``closure.rst``, ``pad_fr.rst``
-   * - release
+   * - release 1.0
      - GDS, sealed and filled
      - +0.641 (func), +1.052 (shift)
      - 0
@@ -71,3 +71,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted
      - 785,111
      - ``closure.rst``
+   * - second release
+     - GDS, sealed and filled
+     - +0.517 (func), +1.403 (shift)
+     - 0
+     - +0.065 (func, fast), +0.057 (shift, slow)
+     - 0 (after a full reroute)
+     - 0 counted, no ``Pad.fR`` note
+     - 785,441
+     - ``second_release.rst``, ``lockup_clock.rst``, ``board_pins.rst``
