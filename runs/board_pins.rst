@@ -116,4 +116,21 @@ cases gave::
     FAIL board_pins/func/slow: 24886 pins over their limit off the board nets: _46362_/A0 0.890 (limit 0.300), ...
 
 Not covered by this check: the capacitance and fanout items, which the
-command judges itself and which passed in release 1.0.
+command judges itself and which passed in release 1.0 and in the second
+release run.
+
+Second release run
+------------------
+
+In the second release run (``runs/second_release.rst``) the command failed
+the same 20 bond pad pins at slow and typical, which the ``tool:`` row holds
+open, and in the same items two write-data pins of the derandomizer's upper
+macro, ``A_DIN[5]`` and ``A_DIN[9]``, at every corner. The own check, run on
+that run's final database with its own extraction, passed every board net and
+failed on the two SRAM pins in every mode and corner, as it must::
+
+    FAIL board_pins/func/slow: 2 pins over their limit off the board nets: u_readout_core.u_derandomizer.u_memory_high.u_macro/A_DIN[5] 0.700 (limit 0.600), u_readout_core.u_derandomizer.u_memory_high.u_macro/A_DIN[9] 0.630 (limit 0.600); ...
+    FAIL board_pins/func/fast: 2 pins over their limit off the board nets: ... A_DIN[5] 0.420 (limit 0.380), ... A_DIN[9] 0.400 (limit 0.380); ...
+
+The pending row names these two pins besides the ``tool:`` part, since the
+command's verdict on those items cannot tell them apart.
