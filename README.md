@@ -11,69 +11,89 @@ macros on a 3008 um die, and runs at 100 MHz.
 
 <img src="runs/layout.png" width="360" alt="final hodonin-roc layout">
 
-## Release 1.0
+## Release runs
 
-Release 1.0 is the layout of the frozen outline built by one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone with an empty `build/` (the release
-run, `runs/closure.rst`). The run started from commit c8af78d. The ECO fix of
-commit 60d8732, which changes only `flow/eco.tcl` and `flow/eco_shift.tcl`,
-reached the clone while the run was in detailed routing, ahead of its ECO
-stage, so every stage ran once with the scripts of commit 60d8732 and later
-commits rebuild the same layout. Its figures are in `runs/signoff.csv`.
+The layout is built by one `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone with an empty `build/`. Two such runs were made on the frozen outline.
 
-**The design is not signed off.** The command's verdict on the release run is
-SIGNOFF FAIL, on the electrical item below, which was not on its pending list
-when it ran. With that row added, `signoff run --only electrical,clocks` on
-the same database reads OPEN for both. LVS, DRC, routing, antenna, setup and
-hold in both modes at every corner, gate-level simulation (BIST and the workload on the final netlist),
-equivalence, crossings, power and IR drop pass, and so does every own check.
-Three items stay open, each with its figure and cause in `signoff/pending`:
+**The second release run** (`runs/second_release.rst`) is the one that the
+current commits rebuild; its figures are below and in `runs/signoff.csv`. It
+started from commit 1d04073. Its global route stage stopped on an overflow of
+the incremental route after repair. Commit 2301305, which changes only
+`flow/global_route.tcl`, was pulled into the clone and the target restarted,
+so synthesis to the clock tree ran with 1d04073's scripts and every later
+stage with 2301305's. Later commits change only documents, records and
+`signoff/pending`.
 
-* electrical: the 20 board-side pins of the output bond pads read 1.696 ns of
-  slew at the slow corner under the 8 pF board load, against the 1.0 ns data
-  limit that the SDC sets on the whole design. No core, SRAM or clock pin is
-  over a limit. The pad cells' own board-side pins are exempt in the sign-off
-  configuration, but the command does not accept the bond pads' pins there.
-* clocks: 298 ps of clock slew at the typical corner (limit 150 ps) on the
-  clock pin of one lockup latch, `scan_chain7_lockup7`, in both modes.
+**The design is not signed off.** The command's verdict on the second release
+run is SIGNOFF FAIL, on the port-register skew in shift mode, which was not on
+its pending list when it ran. LVS, DRC (no marker counted, and no `Pad.fR`
+note any more), routing, antenna, setup and hold in both modes at every
+corner, gate-level simulation, equivalence, crossings, power, IR drop and the
+goals pass. Every own check passes except the board-net slew check, which
+fails on two SRAM pins. Open, each with its figure, cause and attempts in
+`signoff/pending`:
+
+* clocks: in shift mode at the slow corner the port registers spread 1.366 ns
+  (limit 1.2): four SPI registers, clocked in test mode from the `clk` pad
+  through the SPI clock mux, arrive 1.37 ns before the mean. Release 1.0 read
+  1.182 ns. Not yet attempted.
+* electrical, a design miss: the write-data pins `A_DIN[5]` and `A_DIN[9]` of
+  the derandomizer's upper macro are over the macro's slew limit at every
+  corner (0.70 ns against 0.60 at slow), each driven from a repair buffer
+  over 500 um away. Not yet attempted.
+* electrical, a limit of the command (`tool:`): the 20 board-side pins of the
+  output bond pads read 1.696 ns of slew at slow under the 8 pF board load
+  against the SDC's 1.0 ns design limit. The command accepts the pad cells'
+  pins on the same nets under `[[timing.macro_pin]]` but refuses the bond
+  pads' pins, whatever views are given (three attempts,
+  `runs/board_pins.rst`). The project's own check `make backend-board-check`
+  stands in for these items.
 * mutants: 25 of 30 caught against a bar of 26, after three rounds of bench
   work; each of the five survivors has a reason checked against the RTL.
 
-The pad-exit change that clears the 1,114 noted `Pad.fR` markers passed DRC,
-LVS, routing and antenna on the closure trial, and is left for the next
-layout (`runs/pad_fr.rst`).
+The lockup latch's clock slew of release 1.0 (298 ps at typical against 150)
+is fixed: the worst clock-pin slew at typical is now 90.6 ps
+(`runs/lockup_clock.rst`).
+
+**Release 1.0** (`runs/closure.rst`), the first run on the frozen outline,
+ended SIGNOFF FAIL on the bond pads' board pins, with the lockup latch's clock
+slew and the mutants open.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.641 ns at slow (+2.516 typical, +3.517 fast) | release |
-| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.181, +0.094, +0.044 ns; shift +0.181, +0.094, +0.044 ns | release |
-| scan shift at 25 MHz | no negative slack | setup +1.052 ns at slow | release |
-| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | release |
-| utilization, cells and macros over the core | 52% | 52.3% (785,111 um2 of cells) | release |
-| cells | about 31,000 | 31,095 logic cells at 32 lanes | release |
-| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.28% VDD at 90.87 mW | release |
-| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | release, `make power-em` |
-| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.483 ns at slow | release, `make backend-clock-check` |
-| clock-pin slew at typical (sign-off) | 150 ps | 298 ps on one lockup latch, all other pins within | release |
-| data slew | 1.0 ns and each pin's Liberty limit | no core, SRAM or clock pin over; 20 bond-pad board pins at 1.696 ns | release |
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.517 ns at slow (+2.454 typical, +3.532 fast) | second release |
+| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.144, +0.123, +0.065 ns; shift +0.057, +0.123, +0.065 ns | second release |
+| scan shift at 25 MHz | no negative slack | setup +1.403 ns at slow | second release |
+| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | second release |
+| utilization, cells and macros over the core | 52% | 52.3% (785,441 um2 of cells, 47,894 placed cells) | second release |
+| cells | about 31,000 | 31,095 logic cells at 32 lanes | first sign-off synthesis (`runs/first_signoff.rst`); 40,006 cells with buffers in the second release run's synthesis |
+| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.29% VDD at 90.84 mW | second release |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | second release, `make power-em` |
+| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.391 ns at slow | second release, `make backend-clock-check` |
+| clock-pin slew at typical (sign-off) | 150 ps | worst 90.6 ps | second release |
+| port-register skew (sign-off) | 1.2 ns in shift | 1.366 ns, four SPI registers | second release |
+| data slew | 1.0 ns and each pin's Liberty limit | 2 SRAM write-data pins over (0.70 ns against 0.60 at slow); 20 bond-pad board pins at 1.696 ns, within the pad's tables | second release, `make backend-board-check` |
 | sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench `workload` |
 | trigger pad to first word, empty queue | 64 cycles | 13 | bench `workload` |
 | peak-finder lanes | 16 to 32 | 32 | bench `workload` |
-| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | release, `make backend-scan-shift` |
-| DRC and LVS | clean | 0 markers counted, LVS 26 of 26 | release |
-| mutants | 26 of 30 | 25 of 30 | release |
-| sign-off | SIGNOFF PASS | not reached | release |
+| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | second release, `make backend-scan-shift` |
+| DRC and LVS | clean | 0 markers counted, no `Pad.fR` note; LVS 26 of 26 | second release |
+| mutants | 26 of 30 | 25 of 30 | second release |
+| sign-off | SIGNOFF PASS | not reached | second release |
 
-"release" is the release run of `runs/closure.rst`, recorded in
+"second release" is the run of `runs/second_release.rst`, recorded in
 `runs/signoff.csv`. `LANES` is 32, the lane count whose synthesis comes
 nearest the planned 31,000 cells.
 
 ## Open items
 
-The rows of `signoff/pending` stand for the three items above, with their
-figures, causes and the attempts made. Other weaknesses found and not fixed:
+The rows of `signoff/pending` stand for the items above, with their figures,
+causes and the attempts made. The `tool:` row's items also hold the two SRAM
+pins, so the command reads them as open; the row names them, and the own
+board-net check fails on them. Other weaknesses found and not fixed:
 
 * A core reset during a BIST stops the derandomizer's read capture for 16
   cycles and can report a good memory as failing; the integration notes say
@@ -134,15 +154,17 @@ shift and four-state simulations with their fault cases, and
     make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (about 165 minutes on 6 threads in the release run),
-runs `signoff run signoff/hodonin_roc.toml` on them (about 70 minutes, most
-of it in the DRC decks), and then the project's own checks: the floorplan
-check on the placed and on the final database with its fault cases, the scan
-shift on the stitched and on the final netlist, the four-state simulation,
-the clock trunk and clock slew check, the power run with the
-electromigration check, the scan-capture hold check and the pinout's
-supply-pad rule, and it builds the hand-off views. Only `SIGNOFF PASS` from
-`signoff` counts as signed off.
+final database and GDS (165 minutes on 6 threads in release 1.0; in the
+second release run 7 minutes to the clock tree and 119 from global route to
+the GDS), runs `signoff run signoff/hodonin_roc.toml` on them (about 70
+minutes, most of it in the DRC decks), and then the project's own checks:
+the floorplan check on the placed and on the final database with its fault
+cases, the scan shift on the stitched and on the final netlist, the
+four-state simulation, the clock trunk and clock slew check, the board-net
+slew check (which stands in for the command's slew items that its `tool:`
+row holds open), the power run with the electromigration check, the
+scan-capture hold check and the pinout's supply-pad rule, and it builds the
+hand-off views. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Layout of the repository
 
@@ -156,6 +178,6 @@ supply-pad rule, and it builds the hand-off views. Only `SIGNOFF PASS` from
 | `formal/` | the SBY proof of the trigger FIFO |
 | `constraints/` | one SDC for each mode |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | the floorplan and clock checks, scan shift, four-state and capture timing, electromigration, layout picture |
+| `scripts/` | the floorplan, clock and board-net slew checks, scan shift, four-state and capture timing, electromigration, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records, report excerpts, pictures |
