@@ -88,6 +88,13 @@ Two misses are new in this run, and neither was attempted in it:
   the ``tool:`` row holds open, so the command reads OPEN there; the row names
   them, and the own board-net check fails on them.
 
+The pending rows for these two misses were added after the run. With them,
+``signoff run --only electrical,clocks`` on the same database (in a clone of
+the commit that adds them, with ``build/`` linked to this run's) gave::
+
+    OPEN  electrical   13 of 19 items passed, 80 s
+    OPEN  clocks       15 of 16 items passed, 122 s
+
 Figures
 -------
 
@@ -136,5 +143,23 @@ The worst setup path at the slow corner is again the scan input
 worst hold path at the fast corner runs inside the trigger queue, from
 ``intake_number[10]`` to ``entries[162]``
 (``runs/second_release/func_hold_fast_worst.txt``).
+
+Own checks
+----------
+
+``make signoff`` ran the own checks after the command
+(``runs/second_release/own_checks.txt`` holds their result lines; a fault
+case is the second run of each check and must fail). The target ended at
+03:41 with status 2, from the command's verdict and from the board-net check.
+Passed: the floorplan check on the stitched and on the routed database
+(utilization 52.3% against 52.0 +- 1.0), the TopMetal2 spacing, the scan shift
+through all eight chains of the stitched and of the final netlist, the
+four-state simulation, the clock trunk rule and the clock slew at every tree
+pin in both modes at every corner (worst 0.391 ns at slow against 0.5), the
+capture-mode hold (worst +0.121 ns at fast), the current density at 1.25
+times the workload (no item over 60% of the DC limit), and the pinout's
+supply-pad rule. Failed: the board-net slew check, on the two SRAM pins above
+at every mode and corner; it passed all 20 board nets. Each fault case failed
+as it must.
 
 The layout picture of this run's final database is ``runs/layout.png``.
