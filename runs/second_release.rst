@@ -73,9 +73,12 @@ Two misses are new in this run, and neither was attempted in it:
   at 1.661 ns against a mean of 3.027 ns (release 1.0: 1.857 against 3.040,
   1.182 ns of skew; closure trial 1.211 ns). The buffers on that path are the
   same cells at the same places in both layouts (traced in both final
-  databases), so the 0.2 ns comes from the routed wires; it was not traced
-  further. The fix is a delay on the mux's test input, built at the tree stage
-  against the core tree's latency.
+  databases). The clock path to ``u_spi_slave.address[0]``, read with each
+  layout's extracted slow parasitics, differs in one net: the last repeater
+  net before the mux's test input carries 0.30 pF in release 1.0 and 0.16 pF
+  here, and the mux takes 0.44 ns there against 0.29 ns here. Release 1.0 met
+  the limit through that longer route alone. The fix is a delay on the mux's
+  test input, built at the tree stage against the core tree's latency.
 * **Two SRAM write-data pins over their slew limit, at every corner.**
   ``A_DIN[5]`` and ``A_DIN[9]`` of the derandomizer's upper macro read 0.70
   and 0.63 ns at slow (limit 0.60), 0.53 and 0.50 at typical (0.48), 0.421 and

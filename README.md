@@ -37,7 +37,8 @@ fails on two SRAM pins. Open, each with its figure, cause and attempts in
 * clocks: in shift mode at the slow corner the port registers spread 1.366 ns
   (limit 1.2): four SPI registers, clocked in test mode from the `clk` pad
   through the SPI clock mux, arrive 1.37 ns before the mean. Release 1.0 read
-  1.182 ns. Not yet attempted.
+  1.182 ns only because the route into the mux's test input was longer there.
+  Not yet attempted.
 * electrical, a design miss: the write-data pins `A_DIN[5]` and `A_DIN[9]` of
   the derandomizer's upper macro are over the macro's slew limit at every
   corner (0.70 ns against 0.60 at slow), each driven from a repair buffer
