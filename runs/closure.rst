@@ -6,7 +6,10 @@ trial ran the back end from synthesis in a build folder of its own while the
 scripts were finished, and the release run then ran ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/``, on 6
 threads for the back end and 12 jobs for the command. This record covers
-both. The figures of the README come from the release run.
+both. The release run here is release 1.0. The README's figures now come
+from the second release run (``runs/second_release.rst``), and
+``runs/layout.png`` and ``runs/signoff.csv`` are that run's; the excerpts in
+``runs/closure/`` are release 1.0's.
 
 Changes since the full sign-off
 -------------------------------
@@ -54,7 +57,8 @@ Release run
 The back end took from 18:42 to 21:27 on 6 threads (global route 62 minutes,
 most of it in hold repair of the SRAM address pins; detailed route 42; ECO
 35; fill 23), and the command 68 minutes with 12 jobs, 59 of them in the DRC
-decks. The layout picture of its final database is ``runs/layout.png``. Its
+decks. Its layout picture was ``runs/layout.png`` until the second release run
+replaced it with that run's (the two differ only in detail at this scale). Its
 summary is in ``runs/closure/signoff_summary.txt`` (the lock check had nothing
 to compare in the clone and read N/A; that line is left out), and reads in
 part::
