@@ -58,7 +58,7 @@ The back end took from 18:42 to 21:27 on 6 threads (global route 62 minutes,
 most of it in hold repair of the SRAM address pins; detailed route 42; ECO
 35; fill 23), and the command 68 minutes with 12 jobs, 59 of them in the DRC
 decks. Its layout picture was ``runs/layout.png`` until the second release run
-replaced it with that run's (the two differ only in detail at this scale). Its
+replaced it with that run's. Its
 summary is in ``runs/closure/signoff_summary.txt`` (the lock check had nothing
 to compare in the clone and read N/A; that line is left out), and reads in
 part::
