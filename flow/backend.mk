@@ -21,7 +21,7 @@ endef
 	backend-clock-check backend-clock-check-fault backend-floorplan-check backend-scan-shift backend-clean
 
 # clock trees, timing repair in both modes, then the output link's hold one corner at a time
-$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/macro_repeaters.tcl flow/test_repair.tcl flow/forwarded.tcl constraints/hodonin_roc.capture.sdc $(BACKEND_COMMON) FORCE
+$(BACKEND_BUILD)/cts.stamp: $(BACKEND_PLACED) flow/cts.tcl flow/macro_repeaters.tcl flow/test_repair.tcl flow/spi_test_clock.tcl flow/forwarded.tcl constraints/hodonin_roc.capture.sdc $(BACKEND_COMMON) FORCE
 	$(flow_stamp)
 
 $(BACKEND_BUILD)/cts.odb: $(BACKEND_BUILD)/cts.stamp

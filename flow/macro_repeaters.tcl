@@ -4,12 +4,20 @@
 # slew limit. The nets from the buffers to the pins are dont_touch, which keeps the buffers through the
 # later repairs and the ECO. The buffers themselves are left free, because hold repair stops with
 # RSZ-3009 where every load of a net is a dont_touch cell, instead of skipping the net.
+# Write data nets get such a buffer too where their driver is placed more than data_reach from the
+# pin. The second release run had two write-data pins of the derandomizer's upper macro at 0.70 and
+# 0.63 ns of slew at slow (limit 0.60), each driven by a repair buffer 557 and 721 um away. Within
+# 100 um the wire adds about 20 fF (Metal2 and Metal3 at about 0.2 fF/um) to the pin's own load, which
+# the placed driver and repair can carry, so nearer drivers keep their nets and their setup margin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set repeater_cell sg13g2_buf_2
 set repeater_pins {^[AB]_(BIST_)?(ADDR\[[0-9]+\]|MEN|WEN|REN)$|^[AB]_BIST_EN$}
+set data_pins {^[AB]_(BIST_)?DIN\[[0-9]+\]$}
+set data_reach 100.0
 set sram_repeater_count 0
+set sram_data_repeater_count 0
 
 foreach macro [$block getInsts] {
   set master [$macro getMaster]
@@ -24,7 +32,7 @@ foreach macro [$block getInsts] {
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
       continue
     }
-    if {![regexp $repeater_pins [$mterm getName]]} {
+    if {![regexp $repeater_pins [$mterm getName]] && ![regexp $data_pins [$mterm getName]]} {
       continue
     }
     set iterm [$macro findITerm [$mterm getName]]
@@ -58,6 +66,33 @@ foreach macro [$block getInsts] {
       continue
     }
 
+    # write data: only nets whose driver is beyond the reach (a net that also reaches an address or
+    # control pin of this macro is always buffered)
+    set data 1
+    foreach iterm $iterms {
+      if {[regexp $repeater_pins [[$iterm getMTerm] getName]]} {
+        set data 0
+      }
+    }
+    if {$data} {
+      set reach [expr {$data_reach * $dbu}]
+      set near 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [lrange [$other getAvgXY] 1 2] dx dy
+          foreach iterm $iterms {
+            lassign [lrange [$iterm getAvgXY] 1 2] px py
+            if {abs($dx - $px) + abs($dy - $py) <= $reach} {
+              set near 1
+            }
+          }
+        }
+      }
+      if {$near} {
+        continue
+      }
+    }
+
     # pin edge
     set x_sum 0
     set y_sum 0
@@ -83,7 +118,8 @@ foreach macro [$block getInsts] {
       -buffer_name sram_repeater_ -net_name sram_repeater_net_]
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     incr sram_repeater_count
+    incr sram_data_repeater_count $data
   }
 }
-puts "sram input repeaters: $sram_repeater_count"
+puts "sram input repeaters: $sram_repeater_count, of them on write data: $sram_data_repeater_count"
 detailed_placement

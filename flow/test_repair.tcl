@@ -14,6 +14,10 @@ set_propagated_clock [all_clocks]
 routing_layers
 set_dont_use $kit(DONT_USE_CELLS)
 estimate_parasitics -placement
+set block [ord::get_db_block]
+if {$stage eq "cts" && $mode eq "shift"} {
+  source $flow_dir/spi_test_clock.tcl
+}
 
 set_false_path -to [get_ports $backend(forwarded_outputs)]
 if {$mode eq "shift"} {
@@ -27,7 +31,6 @@ unset_path_exceptions -to [get_ports $backend(forwarded_outputs)]
 # data for only 0.5 ns, and routing took up to 0.2 ns of hold from them. They get more margin from
 # delay cells in front of each capture register. Scan inputs are left to the repair above, since in
 # func mode the same delay would sit on their timed path to the first flop of the chain.
-set block [ord::get_db_block]
 set tester_inputs [get_ports {port*_data[*] port*_frame trigger spi_cs_n spi_mosi}]
 set port_delays 0
 for {set round 0} {$round < 3} {incr round} {
