@@ -662,7 +662,12 @@ margin, and 20% and 31% of slew and capacitance margin.
 The address, enable and BIST control pins of each SRAM are driven by repeaters
 placed for that macro at its pin edge before the tree is built. Repair and the
 ECO leave them in place, so no such pin is driven across the core by a buffer
-that repair placed on an estimate.
+that repair placed on an estimate. A write-data pin (``A_DIN``, ``B_DIN`` and
+their BIST inputs) gets such a repeater where its net's driver is placed more
+than 100 um from the pin. Within 100 um the wire adds about 20 fF to the pin's
+load, which the placed driver and repair carry; farther away, repair once left
+a derandomizer write-data pin on a buffer 557 um away, over the macro's slew
+limit at every corner.
 
 Clock trees
 -----------
@@ -680,7 +685,13 @@ The two clock muxes stand near the middle of the core. Both their inputs, the
 ``link_clk`` or ``spi_sclk`` pad net and the ``clk`` pad net for test mode,
 are buffered every 400 um from the pad, so in test mode the link and SPI
 registers see about the insertion delay of the core registers and not a full
-core leaf on top of their own tree. A register that lies more than 200 um from
+core leaf on top of their own tree. The SPI registers' test-mode path is still
+shorter than the core tree, so delay cells stand in front of the SPI clock
+mux's test input: the tree stage adds them one at a time, in shift mode at the
+slow corner, while each brings the centre of the SPI registers' arrivals nearer
+the mean arrival of all ``clk`` sinks, which is the reference of the port
+registers' skew limit (3% of the 40 ns shift period). Without them the SPI
+registers arrived 1.37 ns before that mean. A register that lies more than 200 um from
 the tree buffer that drives it gets a buffer of its own beside it, which keeps
 the clock slew within 150 ps at the typical corner on the east output
 registers. The same holds for the SRAM clock pins, one buffer a macro, because
