@@ -134,3 +134,18 @@ failed on the two SRAM pins in every mode and corner, as it must::
 
 The pending row names these two pins besides the ``tool:`` part, since the
 command's verdict on those items cannot tell them apart.
+
+Fourth attempt, on signoff 1.6d
+-------------------------------
+
+The ``[[timing.macro_pin]]`` entry was tried once more with the command as
+installed on 2026-12-26 (``signoff 1.6d``, the version of the second release
+run). In a clone whose ``build/`` linked to the second release run's, the
+bond pads' pins ``IO_BOND_pad_out_data*.u_pad.u_cell/pad`` and
+``IO_BOND_u_pad_out_clk.u_cell/pad`` were added to the entry's names, and
+``signoff run signoff/hodonin_roc.toml --only electrical -j 4`` stopped with::
+
+    ERROR electrical   0 of 1 items passed, 64 s
+            error run: [[timing.macro_pin]] IO_BOND_pad_out_data*.u_pad.u_cell/pad matches no macro or pad pin (INSTANCE/PIN)
+
+The entry was taken out again; the ``tool:`` row stands.
