@@ -7,7 +7,7 @@ scripts were finished, and the release run then ran ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/``, on 6
 threads for the back end and 12 jobs for the command. This record covers
 both. The release run here is release 1.0. The README's figures now come
-from the second release run (``runs/second_release.rst``), and
+from the third release run (``runs/third_release.rst``), and
 ``runs/layout.png`` and ``runs/signoff.csv`` are that run's; the excerpts in
 ``runs/closure/`` are release 1.0's.
 
@@ -179,7 +179,9 @@ Left open
 ---------
 
 The next run on the frozen outline is ``runs/second_release.rst``, which
-took up the first two items below and records what they gave.
+took up the first two items below and records what they gave; the one after
+it, ``runs/third_release.rst``, fixed the two design misses that the second
+found.
 
 
 * electrical, the bond pads' board pins: the data limit has to stop at the

@@ -80,3 +80,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted, no ``Pad.fR`` note
      - 785,441
      - ``second_release.rst``, ``lockup_clock.rst``, ``board_pins.rst``
+   * - third release
+     - GDS, sealed and filled
+     - +0.597 (func), +0.265 (shift)
+     - 0
+     - +0.073 (func, fast), +0.046 (shift, fast)
+     - 0
+     - 0 counted, no ``Pad.fR`` note
+     - 784,759
+     - ``third_release.rst``

@@ -165,4 +165,9 @@ supply-pad rule. Failed: the board-net slew check, on the two SRAM pins above
 at every mode and corner; it passed all 20 board nets. Each fault case failed
 as it must.
 
-The layout picture of this run's final database is ``runs/layout.png``.
+The layout picture of this run's final database was ``runs/layout.png`` until
+the third release run replaced it.
+
+Both misses found here were fixed at the tree stage and rebuilt in the third
+release run (``runs/third_release.rst``), which also holds the README's
+figures, ``runs/layout.png`` and ``runs/signoff.csv`` now.
