@@ -139,8 +139,9 @@ line left out). It reads in part::
 
 The one failure is the pending row for the port skew, which no longer matched
 a miss. The row was removed (commit 352d476, which changes only
-``signoff/pending``), and the command was run again in full on this run's
-databases; see "Verdict at the final commit" below.
+``signoff/pending``, and also drops the write-data pins from the electrical
+row's text), and the command was run again in full on this run's databases;
+see "Verdict at the final commit" below.
 
 Figures
 -------
@@ -195,6 +196,26 @@ it is the core-to-SPI path in shift mode, above.
 Other figures of this run: 784,759 um2 of cells (52.2% utilization against
 52.0 +- 1.0), wire 2.991 m, power 90.85 mW at the workload, static drop 0.28%
 of VDD, worst clock-pin slew 91.7 ps at typical, DRC 0 counted, LVS 26 of 26.
+
+Verdict at the final commit
+---------------------------
+
+After commit 352d476 took the stale row out of ``signoff/pending``, the
+command ran again in full, in a clone of that commit whose ``build/`` linked
+the release run's ``backend``, ``flow`` and ``scan`` folders, with a
+``build/signoff`` of its own: ``signoff run signoff/hodonin_roc.toml -j 12
+--record``, from 07:48 to 09:19. Its summary is
+``runs/third_release/signoff_final_commit.txt``; it reads in part::
+
+    OPEN  electrical   15 of 19 items passed, 125 s
+    PASS  clocks       16 of 16 items passed, 184 s
+    OPEN  mutants      1 of 2 items passed, 860 s
+    PASS  drc          3 of 3 items passed, 5453 s
+    SIGNOFF OPEN hodonin_roc (not signed off): 26 passed; open: mutants, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is recorded from this run; its figures equal the release
+run's. The two open items are the ``tool:`` row of the bond pads' board pins
+and the mutants row. The design is not signed off.
 
 Own checks
 ----------

@@ -14,88 +14,91 @@ macros on a 3008 um die, and runs at 100 MHz.
 ## Release runs
 
 The layout is built by one `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty `build/`. Two such runs were made on the frozen outline.
+clone with an empty `build/`. Three such runs were made on the frozen outline.
 
-**The second release run** (`runs/second_release.rst`) is the one that the
-current commits rebuild; its figures are below and in `runs/signoff.csv`. It
-started from commit 1d04073. Its global route stage stopped on an overflow of
-the incremental route after repair. Commit 2301305, which changes only
-`flow/global_route.tcl`, was pulled into the clone and the target restarted,
-so synthesis to the clock tree ran with 1d04073's scripts and every later
-stage with 2301305's. Later commits change only documents, records and
-`signoff/pending`.
+**The third release run** (`runs/third_release.rst`) is the one that the
+current commits rebuild; its figures are below. It ran from commit 456e655
+without a restart. Later commits change only documents, records and
+`signoff/pending`. It carries the fixes for the two design misses of the
+second release run, both at the tree stage: delay cells in front of the SPI
+clock mux's test input, which put the SPI registers' test-mode clock at the
+mean of the core tree (worst port-register offset in shift mode 0.871 ns at
+slow against 1.2; it was 1.366), and pin-edge repeaters for SRAM write-data
+nets whose driver is over 100 um away (the two derandomizer pins that read
+0.70 ns of slew now read 0.074 and 0.077 ns; worst SRAM input 0.438 ns against
+0.60).
 
-**The design is not signed off.** The command's verdict on the second release
-run is SIGNOFF FAIL, on the port-register skew in shift mode, which was not on
-its pending list when it ran. LVS, DRC (no marker counted, and no `Pad.fR`
-note any more), routing, antenna, setup and hold in both modes at every
-corner, gate-level simulation, equivalence, crossings, power, IR drop and the
-goals pass. Every own check passes except the board-net slew check, which
-fails on two SRAM pins. Open, each with its figure, cause and attempts in
-`signoff/pending`:
+**The design is not signed off.** The release run itself ended SIGNOFF FAIL
+on one item: the pending row for the port skew, which no longer matched a
+miss. The row was removed in commit 352d476, and the command was run again in
+full on the run's databases, in a clone of that commit with `build/` linked to
+the run's: SIGNOFF OPEN, 26 checks passed, open only the two pending items
+below (`runs/third_release/signoff_final_commit.txt`). Every own check passes in the
+release run, each fault case fails as it must, and LVS, DRC (0 counted),
+routing, antenna, setup and hold in both modes at every corner, clocks,
+gate-level simulation, equivalence, crossings, power, IR drop and the goals
+pass. Open, each with its figure, cause and attempts in `signoff/pending`:
 
-* clocks: in shift mode at the slow corner the port registers spread 1.366 ns
-  (limit 1.2): four SPI registers, clocked in test mode from the `clk` pad
-  through the SPI clock mux, arrive 1.37 ns before the mean. Release 1.0 read
-  1.182 ns only because the route into the mux's test input was longer there.
-  Not yet attempted.
-* electrical, a design miss: the write-data pins `A_DIN[5]` and `A_DIN[9]` of
-  the derandomizer's upper macro are over the macro's slew limit at every
-  corner (0.70 ns against 0.60 at slow), each driven from a repair buffer
-  over 500 um away. Not yet attempted.
 * electrical, a limit of the command (`tool:`): the 20 board-side pins of the
   output bond pads read 1.696 ns of slew at slow under the 8 pF board load
   against the SDC's 1.0 ns design limit. The command accepts the pad cells'
   pins on the same nets under `[[timing.macro_pin]]` but refuses the bond
-  pads' pins, whatever views are given (three attempts,
-  `runs/board_pins.rst`). The project's own check `make backend-board-check`
-  stands in for these items.
+  pads' pins, whatever views are given (four attempts, the last on signoff
+  1.6d, `runs/board_pins.rst`). The project's own check
+  `make backend-board-check` stands in for these items and passes in every
+  mode and corner.
 * mutants: 25 of 30 caught against a bar of 26, after three rounds of bench
   work; each of the five survivors has a reason checked against the RTL.
 
-The lockup latch's clock slew of release 1.0 (298 ps at typical against 150)
-is fixed: the worst clock-pin slew at typical is now 90.6 ps
-(`runs/lockup_clock.rst`).
-
-**Release 1.0** (`runs/closure.rst`), the first run on the frozen outline,
-ended SIGNOFF FAIL on the bond pads' board pins, with the lockup latch's clock
-slew and the mutants open.
+**The second release run** (`runs/second_release.rst`) ended SIGNOFF FAIL on
+the shift-mode port skew (1.366 ns), with the two SRAM write-data pins over
+their slew limit; it fixed release 1.0's lockup latch clock slew and the
+`Pad.fR` markers. **Release 1.0** (`runs/closure.rst`), the first run on the
+frozen outline, ended SIGNOFF FAIL on the bond pads' board pins, with the
+lockup latch's clock slew and the mutants open.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.517 ns at slow (+2.454 typical, +3.532 fast) | second release |
-| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.144, +0.123, +0.065 ns; shift +0.057, +0.123, +0.065 ns | second release |
-| scan shift at 25 MHz | no negative slack | setup +1.403 ns at slow | second release |
-| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | second release |
-| utilization, cells and macros over the core | 52% | 52.3% (785,441 um2 of cells, 47,894 placed cells) | second release |
-| cells | about 31,000 | 31,095 logic cells at 32 lanes | first sign-off synthesis (`runs/first_signoff.rst`); 40,006 cells with buffers in the second release run's synthesis |
-| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.29% VDD at 90.84 mW | second release |
-| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | second release, `make power-em` |
-| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.391 ns at slow | second release, `make backend-clock-check` |
-| clock-pin slew at typical (sign-off) | 150 ps | worst 90.6 ps | second release |
-| port-register skew (sign-off) | 1.2 ns in shift | 1.366 ns, four SPI registers | second release |
-| data slew | 1.0 ns and each pin's Liberty limit | 2 SRAM write-data pins over (0.70 ns against 0.60 at slow); 20 bond-pad board pins at 1.696 ns, within the pad's tables | second release, `make backend-board-check` |
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.597 ns at slow (+2.495 typical, +3.530 fast) | third release |
+| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.164, +0.130, +0.073 ns; shift +0.092, +0.117, +0.046 ns | third release |
+| scan shift at 25 MHz | no negative slack | setup +0.265 ns at slow (`spi_miso` to the tester) | third release |
+| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | third release |
+| utilization, cells and macros over the core | 52% | 52.2% (784,759 um2 of cells) | third release |
+| cells | about 31,000 | 31,095 logic cells at 32 lanes | first sign-off synthesis (`runs/first_signoff.rst`); 40,006 cells with buffers in the third release run's synthesis |
+| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.28% VDD at 90.85 mW | third release |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | third release, `make power-em` |
+| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.411 ns at slow | third release, `make backend-clock-check` |
+| clock-pin slew at typical (sign-off) | 150 ps | worst 91.7 ps | third release |
+| port-register skew (sign-off) | 1.2 ns in shift, 0.5 ns on `clk` and `link_clk` in func | shift 0.871 ns at slow; func 0.230 (`clk`), 0.200 (`link_clk`) | third release |
+| data slew | 1.0 ns and each pin's Liberty limit | no core or SRAM pin over (worst SRAM input 0.438 ns against 0.60 at slow); 20 bond-pad board pins at 1.696 ns, within the pad's tables | third release, `make backend-board-check` |
 | sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench `workload` |
 | trigger pad to first word, empty queue | 64 cycles | 13 | bench `workload` |
 | peak-finder lanes | 16 to 32 | 32 | bench `workload` |
-| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | second release, `make backend-scan-shift` |
-| DRC and LVS | clean | 0 markers counted, no `Pad.fR` note; LVS 26 of 26 | second release |
-| mutants | 26 of 30 | 25 of 30 | second release |
-| sign-off | SIGNOFF PASS | not reached | second release |
+| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | third release, `make backend-scan-shift` |
+| DRC and LVS | clean | 0 markers counted, no `Pad.fR` note; LVS 26 of 26 | third release |
+| mutants | 26 of 30 | 25 of 30 | third release |
+| sign-off | SIGNOFF PASS | not reached | third release |
 
-"second release" is the run of `runs/second_release.rst`, recorded in
-`runs/signoff.csv`. `LANES` is 32, the lane count whose synthesis comes
+"third release" is the run of `runs/third_release.rst`; `runs/signoff.csv`
+is recorded from the command's second full run on its databases at commit
+352d476 (verdict SIGNOFF OPEN; the figures equal the release run's). `LANES` is 32, the lane count whose synthesis comes
 nearest the planned 31,000 cells.
 
 ## Open items
 
 The rows of `signoff/pending` stand for the items above, with their figures,
-causes and the attempts made. The `tool:` row's items also hold the two SRAM
-pins, so the command reads them as open; the row names them, and the own
-board-net check fails on them. Other weaknesses found and not fixed:
+causes and the attempts made. Other weaknesses found and not fixed:
 
+* The SPI test clock's delay cells leave the least margin of the test modes:
+  `spi_miso` setup in shift mode +0.265 ns at slow, and hold from the core to
+  the SPI registers +0.046 ns at fast in shift and capture mode
+  (`runs/third_release.rst`). The delay is aimed with placement parasitics,
+  which put the SPI registers about 0.4 ns later than aimed on the routed
+  layout.
+* The IOVDD and IOVSS rails' drop and current density are analysed neither
+  by the command nor by an own check.
 * A core reset during a BIST stops the derandomizer's read capture for 16
   cycles and can report a good memory as failing; the integration notes say
   not to issue one while a BIST runs.
@@ -155,10 +158,10 @@ shift and four-state simulations with their fault cases, and
     make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (165 minutes on 6 threads in release 1.0; in the
-second release run 7 minutes to the clock tree and 119 from global route to
-the GDS), runs `signoff run signoff/hodonin_roc.toml` on them (about 70
-minutes, most of it in the DRC decks), and then the project's own checks:
+final database and GDS (in the third release run, on 6 threads, 6 minutes
+to the clock tree and 111 from global route to the GDS), runs
+`signoff run signoff/hodonin_roc.toml` on them (91 minutes there, most of it
+in the DRC decks), and then the project's own checks (20 minutes):
 the floorplan check on the placed and on the final database with its fault
 cases, the scan shift on the stitched and on the final netlist, the
 four-state simulation, the clock trunk and clock slew check, the board-net
