@@ -56,8 +56,10 @@ set_output_delay -clock out_clk -max 4.0 $link_outputs
 set_output_delay -clock out_clk -min 0.0 $link_outputs
 
 # spi
-set_input_delay -clock spi_sclk -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# The master launches spi_cs_n and spi_mosi on the falling edge of spi_sclk (mode 0), half a period before the
+# rising edge that samples them.
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

@@ -92,7 +92,7 @@ west end for the south and north sides.
    * - ``spi_cs_n``, ``spi_mosi``
      - in
      - ``spi_sclk``
-     - input delay 0 ns to 40 ns
+     - valid 0 ns to 40 ns after the falling edge of ``spi_sclk``
      - SPI select and data in
    * - ``spi_miso``
      - out
