@@ -192,9 +192,13 @@ module digitizer_driver (
   endtask
 
   // sustained triggers are retried a cycle later while busy, and busy must never be seen
+  // the power window opens once the first events have reached the output link
+  localparam int SETTLING_TRIGGERS = 10;
+
   task automatic sustain(int count, int spacing);
     real first;
     real last;
+    real window_start;
     int busy_cycles;
     bit seen;
     first = 0.0;
@@ -213,6 +217,8 @@ module digitizer_driver (
       trigger = 1'b1;
       if (k == 0)
         first = $realtime;
+      if (k == SETTLING_TRIGGERS)
+        window_start = $realtime;
       last = $realtime;
       @(posedge link_clk);
       #(INPUT_DELAY);
@@ -226,6 +232,10 @@ module digitizer_driver (
     if (busy_cycles != 0)
       fail($sformatf("busy seen in %0d link cycles of the sustained run, %0d retries", busy_cycles, retries));
     trigger_cycles = int'((last - first) / clk_period / real'(count - 1) + 0.5);
+    if (count > SETTLING_TRIGGERS + 1) begin
+      $display("FIGURE sustained_start_ns %0d", int'(window_start));
+      $display("FIGURE sustained_end_ns %0d", int'(last));
+    end
     $display("%0.1f ns sustained: %0d triggers, spacing %0d link cycles, %0d retries", $realtime, count, spacing,
              retries);
   endtask
