@@ -161,7 +161,7 @@ buffer of the standard-cell library, and every output drives 8 pF.
      - 0 ns
      - 4.0 ns
    * - ``spi_cs_n``, ``spi_mosi``
-     - ``spi_sclk`` rising
+     - ``spi_sclk`` falling
      - input delay
      - 0 ns
      - 40 ns
@@ -184,6 +184,30 @@ buffer of the standard-cell library, and every output drives 8 pF.
 The output pads' own Liberty limits (2.63 pF, 1.2 ns) lie below the board load,
 so the outputs are timed on the pad cells' delay tables up to 15 pF and a 2.5 ns
 transition. A load above 8 pF is not covered by the sign-off.
+
+The SPI master changes ``spi_cs_n`` and ``spi_mosi`` after a falling edge of
+``spi_sclk``, and the chip samples ``spi_mosi`` on the next rising edge, so of
+the 50 ns half period the master's 40 ns leave the chip 10 ns.
+
+Timing views
+------------
+
+The Liberty views ``hodonin_roc.slow.lib``, ``hodonin_roc.typ.lib`` and
+``hodonin_roc.fast.lib`` are written from the final layout in the ``func``
+mode, one corner at a time, with delay tables indexed on the output load.
+Their arcs are at nominal delay, so a reader must apply the derates of the
+``func`` constraints (0.95 early, 1.05 late) and add the board driver of
+``clk`` with its own constraints. ``out_clk`` has one positive-unate
+combinational arc from ``clk``, through which a generated clock on
+``out_clk``, defined as in the ``func`` constraints, takes its latency.
+``out_data``, ``out_valid`` and ``busy`` are clocked by the rising edge of
+``clk``. Because every arc starts at the ``clk`` pin, the views carry no credit
+for the clock path that the outputs and ``out_clk`` share inside the die, and
+their slack against ``out_clk`` reads up to about 0.25 ns more pessimistic
+than the sign-off. ``make views-check`` compares the two at each corner and
+fails when a view's setup or hold slack lies outside the range from the
+final database's slack without that credit to its signed-off slack, by more
+than 50 ps.
 
 .. list-table:: SPI timing (Interface, SPI)
    :header-rows: 1

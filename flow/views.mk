@@ -21,7 +21,7 @@ define views_run
 		|| { tail -30 $(VIEWS_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: views views-clean
+.PHONY: views views-clean views-check views-check-fault
 
 $(VIEWS_BUILD)/views.stamp: $(BACKEND_BUILD)/final.gds flow/views.tcl $(BACKEND_COMMON) \
 	constraints/hodonin_roc.capture.sdc FORCE
@@ -79,3 +79,43 @@ views: $(VIEWS_FILES)
 
 views-clean:
 	rm -rf $(VIEWS_BUILD)
+
+# output link timing of each view against the final database, one session a corner and source
+# The check reads the views as they stand, so that it can be pointed at another build: make views first.
+# A view's slack must lie between the database's signed-off slack and its slack without reconvergence
+# credit, and its clk to out_clk delays must equal the database's, each within the tolerance. The view
+# keeps one nominal value an arc, the later analysis', and its clk pin is driven ideally where the board
+# driver slows the clk pad's input, which moved the out_clk delays by up to 11 ps.
+VIEWS_CHECK_TOLERANCE = 0.05
+VIEWS_CHECK = CHECK_WORK=$(VIEWS_BUILD)/check CHECK_SDC=constraints/hodonin_roc.func.sdc \
+	CHECK_KIT="$(FLOW_BUILD)/kit.tcl $(VIEWS_BUILD)/work/kit_typical.tcl" CHECK_TOLERANCE=$(VIEWS_CHECK_TOLERANCE) \
+	CHECK_ODB=$(BACKEND_BUILD)/final.odb CHECK_LEF=$(VIEWS_BUILD)/hodonin_roc.lef \
+	openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views.tcl
+
+# corner, view, name of the run
+define views_check
+	{ CHECK_SOURCE=database CHECK_CORNER=$(1) CHECK_SPEF=$(VIEWS_BUILD)/hodonin_roc.$(1).spef \
+		CHECK_OUTPUT=$(VIEWS_BUILD)/check/$(3).database.txt $(VIEWS_CHECK) > $(VIEWS_BUILD)/check/$(3).database.log 2>&1; \
+	  CHECK_SOURCE=view CHECK_CORNER=$(1) CHECK_LIB=$(2) \
+		CHECK_OUTPUT=$(VIEWS_BUILD)/check/$(3).view.txt $(VIEWS_CHECK) > $(VIEWS_BUILD)/check/$(3).view.log 2>&1; \
+	  grep -h '^FAIL' $(VIEWS_BUILD)/check/$(3).database.log $(VIEWS_BUILD)/check/$(3).view.log; \
+	  rm -f $(VIEWS_BUILD)/check/$(3).compare.txt; \
+	  CHECK_SOURCE=compare CHECK_CORNER=$(1) CHECK_VIEW_FIGURES=$(VIEWS_BUILD)/check/$(3).view.txt \
+		CHECK_DATABASE_FIGURES=$(VIEWS_BUILD)/check/$(3).database.txt $(VIEWS_CHECK) \
+		> $(VIEWS_BUILD)/check/$(3).compare.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_BUILD)/check/$(3).compare.txt; test $$status -eq 0; }
+endef
+
+views-check:
+	@mkdir -p $(VIEWS_BUILD)/check
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+		rm -f $(VIEWS_BUILD)/check/$$corner.*.txt; \
+		$(call views_check,$$corner,$(VIEWS_BUILD)/hodonin_roc.$$corner.lib,$$corner) || status=1; \
+	done; exit $$status
+
+# the typical model as write_timing_model writes it, which the check must refuse
+views-check-fault:
+	@mkdir -p $(VIEWS_BUILD)/check
+	@rm -f $(VIEWS_BUILD)/check/fault.*.txt
+	@$(call views_check,typ,$(VIEWS_BUILD)/work/hodonin_roc.typ.raw.lib,fault); \
+		status=$$?; test $$status -ne 0 && grep -q '^FAIL views/typ: setup of out_data' $(VIEWS_BUILD)/check/fault.compare.txt
