@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import re
 import sys
@@ -14,6 +15,8 @@ CORE_VOLTS = 1.2
 PAD_VOLTS = 3.3
 SCALE = 1.25
 NUMBER = r"[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?"
+CSV_COLUMNS = ["quantity", "unit", "value", "limit"]
+UNANALYSED = "not analysed"
 
 
 class Failure(Exception):
@@ -105,6 +108,8 @@ def read_bench(path):
         "run": r"run (\S+): (\d+) clk cycles, (\d+) events, (\d+) cut, errors: .*",
         "clock": rf"SIGNOFF clock (\S+) ({NUMBER}) (\d+)",
         "reset": rf"SIGNOFF reset ({NUMBER}) ({NUMBER})",
+        "start": rf"FIGURE sustained_start_ns ({NUMBER})",
+        "end": rf"FIGURE sustained_end_ns ({NUMBER})",
     }
     known = [r"FIGURE \S+ \S+", r"BENCH PASS", r"- .*", r"SIGNOFF (netlist|place \S+)", r""]
     found, clocks = {}, {}
@@ -124,6 +129,99 @@ def read_bench(path):
     if missing or "clk" not in clocks or "BENCH PASS" not in lines_of(path):
         raise Failure(f"{path}: missing {', '.join(missing) or 'clk or BENCH PASS'}")
     return found, clocks
+
+
+def read_window(path):
+    words = " ".join(lines_of(path)).split()
+    bounds = {}
+    for key in ("from", "to"):
+        found = [word.split("=", 1)[1] for word in words if word.startswith(f"+so_{key}_ns=")]
+        if len(found) > 1 or (found and not re.fullmatch(NUMBER, found[0])):
+            raise Failure(f"{path}: +so_{key}_ns not read")
+        if found:
+            bounds[key] = float(found[0])
+    if not bounds:
+        return None
+    if len(bounds) != 2:
+        raise Failure(f"{path}: the activity window has only its {' '.join(bounds)} bound")
+    return bounds["from"], bounds["to"]
+
+
+def read_io(path):
+    rails = ("IOVDD", "IOVSS")
+    mark = r"( OVER)?"
+    patterns = {
+        "cells": rf"I/O cells: ({NUMBER}) mA at ({NUMBER}) times the workload's power and ({NUMBER}) V, "
+                 rf"({NUMBER}) mA of it in the output pads, taken on both IOVDD and IOVSS",
+        "drop": rf"(IOVDD|IOVSS) drop: worst ({NUMBER}) mV at (\S+) against ({NUMBER}) mV \(({NUMBER})%\){mark}",
+        "ring": rf"(IOVDD|IOVSS) ring (\w+): worst ({NUMBER}) mA/um in (\S+) against ({NUMBER}) \(({NUMBER})%\){mark}",
+        "pad": rf"(IOVDD|IOVSS) pad (\S+): ({NUMBER}) mA, worst (\w+) ({NUMBER}) mA/um against ({NUMBER}) "
+               rf"\(({NUMBER})%\) on ([\w ]+?){mark}",
+        "unfed": r"(IOVDD|IOVSS) pad (\S+): left out of the feed",
+        "vias": r"vias: (.+)",
+        "note": r"note: .+",
+        "verdict": r"IO SUPPLY (PASS|FAIL): (.*), (\d+) over",
+    }
+    found = {"cells": None, "drop": {}, "ring": defaultdict(dict), "pad": defaultdict(dict), "vias": None, "verdict": None}
+    marks = 0
+    for number, line in enumerate(lines_of(path), 1):
+        if line.startswith("error: ") or line.startswith("IO SUPPLY FAIL: not judged"):
+            raise Failure(f"{path}:{number}: the I/O supply check did not judge: {line[:120]}")
+        for key, pattern in patterns.items():
+            match = re.fullmatch(pattern, line)
+            if match:
+                break
+        else:
+            unread(path, number, line)
+        if found["verdict"] is not None:
+            raise Failure(f"{path}:{number}: line after the verdict")
+        groups = match.groups()
+        marks += bool(groups and groups[-1] == " OVER")
+        if key == "cells":
+            found["cells"] = {"ma": float(groups[0]), "scale": float(groups[1]), "volts": float(groups[2])}
+        elif key == "drop":
+            found["drop"][groups[0]] = {"mv": float(groups[1]), "where": groups[2], "limit": float(groups[3]),
+                                        "percent": float(groups[4]), "over": bool(groups[5])}
+        elif key == "ring":
+            found["ring"][groups[0]][groups[1]] = {"density": float(groups[2]), "where": groups[3], "limit": float(groups[4]),
+                                                   "percent": float(groups[5]), "over": bool(groups[6])}
+        elif key == "pad":
+            found["pad"][groups[0]][groups[1]] = {"ma": float(groups[2]), "layer": groups[3], "density": float(groups[4]),
+                                                  "limit": float(groups[5]), "percent": float(groups[6]),
+                                                  "layers": groups[7].split(), "over": bool(groups[8])}
+        elif key == "unfed":
+            raise Failure(f"{path}:{number}: {groups[1]} was left out of the feed, so the log is not the sign-off case")
+        elif key == "vias":
+            found["vias"] = groups[0]
+        elif key == "verdict":
+            found["verdict"] = {"verdict": groups[0], "over": int(groups[2])}
+    missing = [key for key in ("cells", "vias", "verdict") if found[key] is None]
+    missing += [f"{rail} {key}" for rail in rails for key in ("drop", "ring", "pad") if rail not in found[key]]
+    if missing:
+        raise Failure(f"{path}: no {', '.join(missing)} line")
+    verdict = found["verdict"]
+    if verdict["over"] != marks or (verdict["verdict"] == "PASS") != (marks == 0):
+        raise Failure(f"{path}: verdict {verdict['verdict']} with {verdict['over']} over, but {marks} lines are marked OVER")
+    return found
+
+
+def read_before(path):
+    figures, header = {}, None
+    for number, line in enumerate(lines_of(path), 1):
+        if line.startswith("#"):
+            continue
+        fields = next(csv.reader([line]), [])
+        if header is None:
+            if fields != CSV_COLUMNS:
+                raise Failure(f"{path}:{number}: header not parsed")
+            header = fields
+        elif len(fields) != len(CSV_COLUMNS) or not fields[0] or fields[0] in figures:
+            unread(path, number, line)
+        else:
+            figures[fields[0]] = fields[1:]
+    if not figures:
+        raise Failure(f"{path}: no figures")
+    return figures
 
 
 def read_activity(path):
@@ -310,42 +408,58 @@ def milli(value):
     return f"{1e3 * value:.2f}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--run", required=True, help="folder of the sign-off command's output")
-    parser.add_argument("--name", required=True, help="run name printed with every figure")
-    parser.add_argument("--em", required=True, help="scripts/check_em.py output with every item")
-    parser.add_argument("--workload", default="tests/cases/workload.cmd")
-    parser.add_argument("--spec", default="doc/specification.rst")
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--out", default="doc/power_figures.rst")
-    arguments = parser.parse_args()
+def number_or_text(value):
+    try:
+        return float(value)
+    except ValueError:
+        return value
+
+
+def shown(value, unit, limit):
+    if isinstance(value, str):
+        return value
+    text = f"{value:.4g}"
+    if limit:
+        text += f" ({100 * value / float(limit):.1f}%)"
+    return text
+
+
+def change(before, after):
+    if isinstance(before, str) or isinstance(after, str):
+        return ""
+    if before == 0:
+        return f"{after - before:+.4g}"
+    return f"{after - before:+.4g} ({100 * (after / before - 1):+.0f}%)"
+
+
+def report(arguments):
     run = Path(arguments.run)
     name = arguments.name
-
-    try:
-        instances = read_instances(run / "power" / "instances.tsv")
-        clock_cells = read_clock_groups(run / "power" / "clocks.log")
-        drops = [read_ir(run / "ir" / f"{net}.log") for net in ("VDD", "VSS")]
-        bench, clocks = read_bench(run / "activity" / "run.log")
-        activity = read_activity(run / "activity" / "activity.tcl")
-        sustain, writes = read_workload(Path(arguments.workload))
-        srams = {instance for instance, cell, *_ in instances if SRAM_CELL.match(cell)}
-        layers, pads, em, sram_via = read_em(Path(arguments.em), srams)
-        sources = read_sources(run / "ir" / "VDD.tcl")
-        feeds = pad_currents(run / "ir" / "VDD.current.csv", sources)
-        estimate = first_estimate(Path(arguments.spec))
-        settings = read_settings(Path(arguments.settings))
-    except Failure as error:
-        print(f"error: {error}", file=sys.stderr)
-        return 1
+    instances = read_instances(run / "power" / "instances.tsv")
+    clock_cells = read_clock_groups(run / "power" / "clocks.log")
+    drops = [read_ir(run / "ir" / f"{net}.log") for net in ("VDD", "VSS")]
+    bench, clocks = read_bench(run / "activity" / "run.log")
+    window = read_window(run / "activity" / "run.log.cmd")
+    activity = read_activity(run / "activity" / "activity.tcl")
+    sustain, writes = read_workload(Path(arguments.workload))
+    srams = {instance for instance, cell, *_ in instances if SRAM_CELL.match(cell)}
+    layers, pads, em, sram_via = read_em(Path(arguments.em), srams)
+    sources = read_sources(run / "ir" / "VDD.tcl")
+    feeds = pad_currents(run / "ir" / "VDD.current.csv", sources)
+    estimate = first_estimate(Path(arguments.spec))
+    settings = read_settings(Path(arguments.settings))
+    io = read_io(Path(arguments.io)) if arguments.io else None
+    before = read_before(Path(arguments.before)) if arguments.before else None
 
     # power by group
     groups = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
     macros = defaultdict(list)
+    io_cells = 0.0
     for instance, cell, *watts in instances:
         if PAD_CELL.match(cell):
             group = "pads"
+            if cell.startswith("sg13g2_IOPad"):
+                io_cells += watts[3]
         elif SRAM_CELL.match(cell):
             group = "SRAMs"
             macros[cell].append(watts[3])
@@ -357,18 +471,25 @@ def main():
     order = ["core logic", "clock tree", "SRAMs", "pads"]
     missing = [group for group in order if group not in groups]
     if missing or WIDE_SRAM not in macros:
-        print(f"error: no instance in {', '.join(missing) or WIDE_SRAM}", file=sys.stderr)
-        return 1
+        raise Failure(f"no instance in {', '.join(missing) or WIDE_SRAM}")
     total = sum(groups[group][3] for group in order)
     core = sum(groups[group][3] for group in order[:3])
     pad = groups["pads"][3]
     if abs(core - drops[0]["power"]) > 0.002 * core:
-        print(f"error: core power {core:.5f} W differs from the VDD solver's {drops[0]['power']:.5f} W", file=sys.stderr)
-        return 1
-
+        raise Failure(f"core power {core:.5f} W differs from the VDD solver's {drops[0]['power']:.5f} W")
     if abs(sum(feeds) * CORE_VOLTS - core) > 0.02 * core:
-        print(f"error: the VDD pads feed {1e3 * sum(feeds):.2f} mA, the core draws {1e3 * core / CORE_VOLTS:.2f} mA", file=sys.stderr)
-        return 1
+        raise Failure(f"the VDD pads feed {1e3 * sum(feeds):.2f} mA, the core draws {1e3 * core / CORE_VOLTS:.2f} mA")
+
+    # the I/O check must rest on this run's instance table
+    if io:
+        cells = io["cells"]
+        expected_ma = 1e3 * SCALE * io_cells / PAD_VOLTS
+        if cells["scale"] != SCALE or cells["volts"] != PAD_VOLTS:
+            raise Failure(f"{arguments.io}: taken at {cells['scale']:g} times the workload and {cells['volts']:g} V, "
+                          f"not {SCALE:g} and {PAD_VOLTS:g}")
+        if abs(cells["ma"] - expected_ma) > 0.006 * expected_ma + 0.001:
+            raise Failure(f"{arguments.io}: the I/O cells draw {cells['ma']:g} mA, but {expected_ma:.3f} mA in "
+                          f"{run}/power/instances.tsv, so the log is from another power run")
 
     # workload as simulated
     end_ns, triggers, spacing, retries = float(bench["sustained"][0]), *map(int, bench["sustained"][1:])
@@ -376,43 +497,68 @@ def main():
     cycles = int(bench["run"][1])
     link_ns = clocks.get("link_clk", (period_ns, 0))[0]
     run_ns = cycles * period_ns
-    sustained_ns = triggers * spacing * link_ns
+    trigger_ns = spacing * link_ns
+    sustained_ns = triggers * trigger_ns
     events, flagged = int(bench["scoreboard"][1]), int(bench["scoreboard"][2])
+    if window:
+        start_ns, stop_ns = window
+        if "start" not in bench or "end" not in bench:
+            raise Failure(f"{run}/activity: activity is counted from {start_ns:g} to {stop_ns:g} ns, but the bench "
+                          "printed no sustained_start_ns or sustained_end_ns")
+        if abs(start_ns - float(bench["start"][0])) > 1 or abs(stop_ns - float(bench["end"][0])) > 1:
+            raise Failure(f"{run}/activity: activity is counted from {start_ns:g} to {stop_ns:g} ns, the sustained "
+                          f"window is {bench['start'][0]} to {bench['end'][0]} ns")
+        held = round((stop_ns - start_ns) / trigger_ns) + 1
+        if abs((held - 1) * trigger_ns - (stop_ns - start_ns)) > retries * link_ns + 1:
+            raise Failure(f"{run}/activity: the window of {stop_ns - start_ns:g} ns is no whole number of trigger spacings")
+        span = "window"
+        window_text = (f"triggers {triggers - held + 1} to {triggers} of the sustained phase, {start_ns:g} to "
+                       f"{stop_ns:g} ns")
+        span_text = f"{window_text} ({(stop_ns - start_ns) / 1e3:.1f} us, {100 * (stop_ns - start_ns) / run_ns:.0f}% of the run)"
+    else:
+        span = "whole run"
+        window_text = "whole bench run"
+        span_text = f"the whole bench run ({run_ns / 1e3:.1f} us)"
 
     def duty(pin):
         if pin not in activity:
-            raise KeyError(pin)
+            raise Failure(f"activity of {pin} not found")
         return activity[pin][1]
 
-    try:
-        latency_men = [duty(pin) for pin in activity if re.search(r"u_latency_buffer\d\.u_memory_\w+\.u_macro\.A_MEN$", pin)]
-        latency_wen = [duty(pin) for pin in activity if re.search(r"u_latency_buffer\d\.u_memory_\w+\.u_macro\.A_WEN$", pin)]
-        derando_write = [duty(pin) for pin in activity if re.search(r"u_derandomizer\.u_memory_\w+\.u_macro\.A_MEN$", pin)]
-        derando_read = [duty(pin) for pin in activity if re.search(r"u_derandomizer\.u_memory_\w+\.u_macro\.B_MEN$", pin)]
-        out_valid = duty("out_valid")
-    except KeyError as error:
-        print(f"error: activity of {error} not found", file=sys.stderr)
-        return 1
+    def duties(pattern):
+        return [duty(pin) for pin in activity if re.search(pattern, pin)]
+
+    latency_men = duties(r"u_latency_buffer\d\.u_memory_\w+\.u_macro\.A_MEN$")
+    latency_wen = duties(r"u_latency_buffer\d\.u_memory_\w+\.u_macro\.A_WEN$")
+    derando_write = duties(r"u_derandomizer\.u_memory_\w+\.u_macro\.A_MEN$")
+    derando_read = duties(r"u_derandomizer\.u_memory_\w+\.u_macro\.B_MEN$")
+    out_valid = duty("out_valid")
     if len(latency_men) != 8 or len(latency_wen) != 8 or len(derando_write) != 2 or len(derando_read) != 2:
-        print("error: activity of the ten SRAMs' enables not found", file=sys.stderr)
-        return 1
+        raise Failure("activity of the ten SRAMs' enables not found")
     crossing = sorted(address - 0x40 for address, value in writes.items() if 0x40 <= address < 0x60 and value < 1023)
     kept = sorted({strip + step for strip in crossing for step in (-1, 0, 1) if 0 <= strip + step < 32})
 
-    out = [f".. generated by scripts/power_report.py from {run} and {Path(arguments.em).name}, run: {name}",
+    sources_text = ", ".join([Path(arguments.em).name] + ([Path(arguments.io).name] if io else []))
+    out = [f".. generated by scripts/power_report.py from {run} and {sources_text}, run: {name}",
            ".. do not edit; run make power-report", ""]
+    figures = [("activity", "", window_text, "", True)]
+
+    def figure(quantity, unit, value, limit="", compare=True):
+        figures.append((quantity, unit, value, limit, compare))
 
     out += table(f"Workload as simulated ({name})", ["Quantity", "Value"], [
-        ["bench run, ``clk`` cycles", f"{cycles} at {period_ns:g} ns ({run_ns / 1e3:.1f} us)"],
-        ["sustained phase", f"{triggers} triggers every {spacing} link cycles, {sustained_ns / 1e3:.1f} us, "
-                            f"{100 * sustained_ns / run_ns:.0f}% of the run, {retries} retries"],
-        ["events matched, flagged", f"{events}, {flagged}"],
+        ["activity that the power rests on", span_text],
+        ["bench run, ``clk`` cycles (whole run)", f"{cycles} at {period_ns:g} ns ({run_ns / 1e3:.1f} us)"],
+        ["sustained phase (whole run)", f"{triggers} triggers every {spacing} link cycles, {sustained_ns / 1e3:.1f} us, "
+                                        f"{100 * sustained_ns / run_ns:.0f}% of the run, {retries} retries"],
+        ["events matched, flagged (whole run)", f"{events}, {flagged}"],
         ["strips that can cross (threshold written below 1023)", ", ".join(map(str, crossing)) or "none"],
         ["strips kept in every event, with neighbours", ", ".join(map(str, kept)) or "none"],
-        ["latency buffer macros, enabled / written cycles", f"{100 * min(latency_men):.1f}% to {100 * max(latency_men):.1f}% / "
-                                                             f"{100 * min(latency_wen):.1f}%"],
-        ["derandomizer macros, write / read port enabled", f"{100 * min(derando_write):.1f}% / {100 * min(derando_read):.1f}%"],
-        ["``out_valid`` high", f"{100 * out_valid:.1f}%"],
+        [f"latency buffer macros, enabled / written cycles ({span})",
+         f"{100 * min(latency_men):.1f}% to {100 * max(latency_men):.1f}% / {100 * min(latency_wen):.1f}%"],
+        [f"derandomizer macros, write / read port enabled ({span})",
+         f"{100 * min(derando_write):.1f}% / {100 * min(derando_read):.1f}%"],
+        [f"``out_valid`` high ({span})", f"{100 * out_valid:.1f}%"],
     ], [45, 55])
 
     rows = []
@@ -421,8 +567,12 @@ def main():
         label = group + (" (estimate)" if group == "SRAMs" else "")
         rows.append([label, milli(internal), milli(switching), milli(leakage), milli(watts), milli(SCALE * watts),
                      f"{100 * watts / total:.1f}%"])
+        figure(f"power/workload/{group}", "mW", 1e3 * watts)
+        figure(f"power/1.25x/{group}", "mW", 1e3 * SCALE * watts, compare=False)
     rows.append(["total", *(milli(sum(groups[group][index] for group in order)) for index in range(4)),
                  milli(SCALE * total), "100%"])
+    figure("power/workload/total", "mW", 1e3 * total)
+    figure("power/1.25x/total", "mW", 1e3 * SCALE * total, compare=False)
     out += table(f"Power by group, mW ({name})",
                  ["Group", "Internal", "Switching", "Leakage", "Workload", "1.25 x workload", "Share"], rows)
 
@@ -432,6 +582,10 @@ def main():
         [f"IOVDD, {PAD_VOLTS:g} V (pads)",
          f"{milli(pad)} mW, {1e3 * pad / PAD_VOLTS:.1f} mA", f"{milli(SCALE * pad)} mW, {1e3 * SCALE * pad / PAD_VOLTS:.1f} mA"],
     ])
+    for rail, watts, volts in (("VDD", core, CORE_VOLTS), ("IOVDD", pad, PAD_VOLTS)):
+        figure(f"rail power/workload/{rail}", "mW", 1e3 * watts)
+        figure(f"rail current/workload/{rail}", "mA", 1e3 * watts / volts, compare=False)
+        figure(f"rail current/1.25x/{rail}", "mA", 1e3 * SCALE * watts / volts, compare=False)
 
     rows = []
     budget = estimate["drop_pct"]
@@ -440,32 +594,92 @@ def main():
         rows.append([drop["net"], f"{1e3 * drop['worst_drop']:.2f} mV ({100 * drop['worst_drop'] / supply:.2f}%)",
                      f"{1e3 * SCALE * drop['worst_drop']:.2f} mV ({100 * SCALE * drop['worst_drop'] / supply:.2f}%)",
                      f"{budget:g}% ({10 * budget * supply:.0f} mV)", f"{1e3 * drop['max_current']:.2f} mA"])
-    rows.append(["IOVDD, IOVSS", "not analysed", "not analysed", f"{budget:g}%", "not analysed"])
+        figure(f"drop/workload/{drop['net']}", "mV", 1e3 * drop["worst_drop"], 10 * budget * supply, compare=False)
+        figure(f"drop/1.25x/{drop['net']}", "mV", 1e3 * SCALE * drop["worst_drop"], 10 * budget * supply)
+    if io:
+        for rail in ("IOVDD", "IOVSS"):
+            drop = io["drop"][rail]
+            if abs(drop["limit"] - 10 * budget * PAD_VOLTS) > 0.5:
+                raise Failure(f"{arguments.io}: {rail} drop limit {drop['limit']:g} mV, the specification's {budget:g}% "
+                              f"of {PAD_VOLTS:g} V is {10 * budget * PAD_VOLTS:g} mV")
+            feed, feed_pad = max((entry["ma"], pad_name) for pad_name, entry in io["pad"][rail].items())
+            rows.append([rail, f"{drop['mv'] / SCALE:.2f} mV ({0.1 * drop['mv'] / SCALE / PAD_VOLTS:.2f}%)",
+                         f"{drop['mv']:.2f} mV ({0.1 * drop['mv'] / PAD_VOLTS:.2f}%)" + (" over" if drop["over"] else ""),
+                         f"{budget:g}% ({drop['limit']:.0f} mV)", f"{feed / SCALE:.2f} mA ({feed_pad})"])
+            figure(f"drop/workload/{rail}", "mV", drop["mv"] / SCALE, drop["limit"], compare=False)
+            figure(f"drop/1.25x/{rail}", "mV", drop["mv"], drop["limit"])
+    else:
+        rows.append(["IOVDD, IOVSS", UNANALYSED, UNANALYSED, f"{budget:g}%", UNANALYSED])
+        for rail in ("IOVDD", "IOVSS"):
+            figure(f"drop/workload/{rail}", "mV", UNANALYSED, compare=False)
+            figure(f"drop/1.25x/{rail}", "mV", UNANALYSED)
     out += table(f"Static drop ({name})", ["Rail", "Workload", "1.25 x workload", "Limit", "Largest branch current"], rows)
+    if io:
+        out += [f"The deepest IOVDD point is in {io['drop']['IOVDD']['where']} and the deepest IOVSS point in "
+                f"{io['drop']['IOVSS']['where']}. For IOVDD and IOVSS the last column gives the current of the busiest "
+                f"supply pad at the workload ({name}).", ""]
 
     rows = []
     for layer, entry in layers.items():
         estimate_note = " (estimate)" if entry.get("sram") else ""
         rows.append([layer + estimate_note, f"{entry['worst']:.4g} {entry['unit']}", f"{entry['limit']:.4g}",
                      f"{100 * entry['worst'] / entry['limit']:.1f}%", entry["where"] or ""])
+        figure(f"density/1.25x/VDD VSS/{layer}", entry["unit"], entry["worst"], entry["limit"])
     rows.append(["Via4 on SRAM pins (estimate)", f"{sram_via[0]:.4g} mA/cut", f"{layers['Via4']['limit']:.4g}",
                  f"{100 * sram_via[0] / layers['Via4']['limit']:.1f}%", sram_via[1]])
+    figure("density/1.25x/VDD VSS/Via4 on SRAM pins", "mA/cut", sram_via[0], layers["Via4"]["limit"])
     out += table(f"Worst current density at {em['scale']:g} x workload, VDD and VSS ({name})",
                  ["Layer", "Worst", "Limit (60%)", "Of limit", "Where"], rows, [14, 16, 12, 10, 48])
     rows = [[layer, f"{density:.4g} mA/um", f"{layers[layer]['limit']:.4g}", f"{100 * density / layers[layer]['limit']:.1f}%", where]
             for layer, (density, where) in pads.items()]
     if not rows:
-        print("error: no pad connection in the EM items", file=sys.stderr)
-        return 1
+        raise Failure("no pad connection in the EM items")
+    for layer, (density, where) in pads.items():
+        figure(f"pad connection/1.25x/VDD VSS/{layer}", "mA/um", density, layers[layer]["limit"])
     out += table(f"Worst current density in the pad connections at {em['scale']:g} x workload ({name})",
                  ["Layer", "Worst", "Limit (60%)", "Of limit", "Where"], rows, [14, 16, 12, 10, 48])
     worst_feed = max(range(len(feeds)), key=lambda index: feeds[index])
     box = sources[worst_feed]
     out += [f"The VDD pads feed {', '.join(f'{1e3 * SCALE * value:.1f}' for value in sorted(feeds, reverse=True))} mA "
-            f"at {SCALE:g} x workload ({sum(feeds) * 1e3 * SCALE:.1f} mA in all); the largest enters the bond pad at "
+            f"at {SCALE:g} x workload ({sum(feeds) * 1e3 * SCALE:.1f} mA in all). The largest enters the bond pad at "
             f"{(box[1] + box[3]) / 2:g}, {(box[2] + box[4]) / 2:g} um ({name}).", ""]
     out += [f"The EM check judged {em['items']} items of {em['nets']}: {em['verdict']}, {em['over']} over "
             f"{em['share']:g}% of the DC limit.", ""]
+    figure("pad current/1.25x/VDD/largest", "mA", 1e3 * SCALE * max(feeds))
+
+    # I/O supply rings
+    if io:
+        rows = []
+        by_layer = {}
+        for rail in ("IOVDD", "IOVSS"):
+            for layer, entry in io["ring"][rail].items():
+                if layer not in by_layer or entry["percent"] > by_layer[layer][1]["percent"]:
+                    by_layer[layer] = (rail, entry)
+        for layer, (rail, entry) in by_layer.items():
+            rows.append([f"ring, {layer}", f"{entry['density']:.3g} mA/um", f"{entry['limit']:.3g}",
+                         f"{entry['percent']:.1f}%" + (" over" if entry["over"] else ""), f"{rail} in {entry['where']}"])
+            figure(f"io ring/1.25x/{layer}", "mA/um", entry["density"], entry["limit"])
+        for rail in ("IOVDD", "IOVSS"):
+            for pad_name, entry in sorted(io["pad"][rail].items(), key=lambda item: -item[1]["ma"]):
+                rows.append([f"{pad_name}, {entry['layer']}", f"{entry['density']:.3g} mA/um", f"{entry['limit']:.3g}",
+                             f"{entry['percent']:.1f}%" + (" over" if entry["over"] else ""),
+                             f"{entry['ma']:.3g} mA, exit bar and opening strip on {len(entry['layers'])} layers "
+                             f"({entry['layers'][0]} to {entry['layers'][-1]})"])
+                figure(f"io pad connection/1.25x/{pad_name}", "mA/um", entry["density"], entry["limit"], compare=False)
+                figure(f"io pad current/1.25x/{pad_name}", "mA", entry["ma"], compare=False)
+            busiest = max(io["pad"][rail].values(), key=lambda entry: entry["percent"])
+            figure(f"io pad connection/1.25x/{rail}", "mA/um", busiest["density"], busiest["limit"])
+        if not io["vias"].startswith("none "):
+            raise Failure(f"{arguments.io}: vias line not parsed: {io['vias'][:80]}")
+        rows.append(["vias", "none", "", "", "no via on IOVDD or IOVSS in the database"])
+        out += table(f"Worst current density of the I/O supply rings at {SCALE:g} x workload ({name})",
+                     ["Item", "Worst", "Limit (60%)", "Of limit", "Where"], rows, [18, 14, 10, 10, 48])
+        out += [f"The I/O cells draw {io['cells']['ma']:.3g} mA from IOVDD at {SCALE:g} x workload, and IOVSS returns "
+                f"the same current. The I/O supply check gives {io['verdict']['verdict']}, {io['verdict']['over']} over "
+                f"60% of the DC limit ({name}).", ""]
+    else:
+        figure("io ring/1.25x", "mA/um", UNANALYSED)
+        figure("io pad connection/1.25x", "mA/um", UNANALYSED)
 
     # first estimate and re-derived grid
     wide = max(macros[WIDE_SRAM])
@@ -498,10 +712,67 @@ def main():
          f"{write_ma:.1f} / {via4_limit:g} = {math.ceil(write_ma / via4_limit - 1e-9)}", f"at least {settings['sram_via4_minimum']:g}"],
     ])
 
+    # against an earlier run
+    if before is not None:
+        rows = []
+        for quantity, unit, value, limit, compare in figures:
+            if not compare:
+                continue
+            key = quantity
+            while key not in before and "/" in key:
+                key = key.rsplit("/", 1)[0]
+            if key in before:
+                old_unit, old_value, old_limit = before[key]
+                if old_unit != unit and not isinstance(number_or_text(old_value), str):
+                    raise Failure(f"{arguments.before}: {key} in {old_unit}, this run gives {unit}")
+                old = number_or_text(old_value)
+                old_text = shown(old, unit, old_limit)
+            else:
+                old, old_text = "not listed", "not listed"
+            label = quantity.replace("/1.25x", "/1.25 x workload").replace("/", ", ")
+            rows.append([label, unit, old_text, shown(value, unit, limit), change(old, value)])
+        out += table(f"{name} against {arguments.before_name}",
+                     ["Quantity", "Unit", arguments.before_name, name, "Change"], rows, [34, 10, 20, 20, 16])
+        out += [f"A drop is followed by its share of the {budget:g}% limit, and a current density by its share of "
+                "60% of the DC limit.", ""]
+
+    if arguments.csv:
+        with open(arguments.csv, "w", newline="") as stream:
+            stream.write(f"# generated by scripts/power_report.py from {run} and {sources_text}, run: {name}\n")
+            writer = csv.writer(stream, lineterminator="\n")
+            writer.writerow(CSV_COLUMNS)
+            for quantity, unit, value, limit, _ in figures:
+                writer.writerow([quantity, unit, value if isinstance(value, str) else f"{value:.6g}",
+                                 limit if isinstance(limit, str) else f"{limit:.6g}"])
+
     Path(arguments.out).write_text("\n".join(out).rstrip() + "\n")
     print(f"wrote {arguments.out}: {milli(total)} mW, core {milli(core)} mW, pads {milli(pad)} mW, "
-          f"EM {em['verdict']}, drop VDD {100 * drops[0]['percent'] / 100:.2f}%")
+          f"EM {em['verdict']}, drop VDD {drops[0]['percent']:.2f}%"
+          + (f", I/O supply {io['verdict']['verdict']}" if io else ""))
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="folder of the sign-off command's output")
+    parser.add_argument("--name", required=True, help="run name printed with every figure")
+    parser.add_argument("--em", required=True, help="scripts/check_em.py output with every item")
+    parser.add_argument("--io", help="scripts/check_io_supply.py output on the same instance table")
+    parser.add_argument("--csv", help="main figures as CSV")
+    parser.add_argument("--before", help="CSV of an earlier run, written by this script")
+    parser.add_argument("--before-name", help="name of the earlier run")
+    parser.add_argument("--workload", default="tests/cases/workload.cmd")
+    parser.add_argument("--spec", default="doc/specification.rst")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--out", default="doc/power_figures.rst")
+    arguments = parser.parse_args()
+    if bool(arguments.before) != bool(arguments.before_name):
+        parser.error("--before and --before-name go together")
+    try:
+        return report(arguments)
+    except Failure as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
 
 
 if __name__ == "__main__":
