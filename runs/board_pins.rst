@@ -149,3 +149,19 @@ bond pads' pins ``IO_BOND_pad_out_data*.u_pad.u_cell/pad`` and
             error run: [[timing.macro_pin]] IO_BOND_pad_out_data*.u_pad.u_cell/pad matches no macro or pad pin (INSTANCE/PIN)
 
 The entry was taken out again; the ``tool:`` row stands.
+
+Fifth attempt, on release 1.0's database
+----------------------------------------
+
+With the command unchanged (``signoff 1.6d``), the entry was tried again in a
+copy of the working tree whose ``build/`` linked to release 1.0's databases
+(the third release run, commit 456e655). All 20 bond pad pins were added to
+the entry (``IO_BOND_pad_out_data*``, ``IO_BOND_u_pad_out_clk``,
+``IO_BOND_u_pad_out_valid``, ``IO_BOND_u_pad_busy`` and
+``IO_BOND_u_pad_spi_miso``, each ``.u_cell/pad``), and
+``signoff run signoff/hodonin_roc.toml --only electrical -j 4`` stopped with::
+
+    ERROR electrical   0 of 1 items passed, 113 s
+            error run: [[timing.macro_pin]] IO_BOND_pad_out_data*.u_pad.u_cell/pad matches no macro or pad pin (INSTANCE/PIN)
+
+The entry is not in the repository, and the ``tool:`` row stands.
