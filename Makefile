@@ -61,5 +61,6 @@ signoff: backend-finish
 	$(MAKE) -k flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
 		backend-board-check backend-board-check-fault \
-		power-ir power-em power-em-fault capture-timing pinout-check pinout-fault views || status=1; \
+		power-ir power-em power-em-fault power-io power-io-fault capture-timing pinout-check pinout-fault \
+		views views-check views-check-fault || status=1; \
 	exit $$status

@@ -110,7 +110,7 @@ puts "out_clk pad on [[[$launch_register findITerm CLK] getNet] getName]"
 # link_distance of the next, joins, and each group gets its own buffer at its centre. With one
 # buffer for all of a net's distant registers, a lockup latch placed 530 um from five other distant
 # flip-flops got a buffer at their centre, 458 um away, and 298 ps of clock slew at the typical
-# corner (release 1.0 sign-off). The output link's registers along the east pads stay one group:
+# corner (first sign-off run). The output link's registers along the east pads stay one group:
 # split by distance from a centre, they put more buffer inputs on their long leaf net and raised
 # the slew at the out_clk pad's input, which hangs on that net.
 set sink_distance 200.0

@@ -2,7 +2,7 @@
 # In test mode the SPI registers take clk from the clk pad through a repeater chain into the SPI clock
 # mux's test input, past the core tree, so they reach their clock about 1.4 ns before the mean of all
 # clk sinks at the slow corner (second release run: u_spi_slave.address[0] at 1.661 ns against a mean
-# of 3.027, over the 1.2 ns allowed to registers at ports). Release 1.0 met the limit only through a
+# of 3.027, over the 1.2 ns allowed to registers at ports). The first run met the limit only through a
 # longer route on the last repeater net. Delay cells are put in front of the mux's test input until
 # the centre of the SPI registers' arrivals is nearest the mean of all clk sinks, read at the slow
 # corner with placement parasitics in shift mode. A cell that would leave the centre farther from the
