@@ -7,7 +7,7 @@ the slow and typical corners.
 The tool's lines
 ----------------
 
-The release 1.0 run (``runs/closure.rst``) read::
+The closure run (``runs/closure.rst``) read::
 
     FAIL  electrical   15 of 19 items passed, 76 s
             fail slew/func/slow_1p08V_125C: 20 pins over; worst IO_BOND_pad_out_data[10].u_pad.u_cell/pad 1.696 ns (at most 1), ...
@@ -36,7 +36,7 @@ and no core, SRAM or clock pin is over a limit.
 Attempts
 --------
 
-All three ran on the release 1.0 database.
+All three ran on the closure run's database.
 
 1. **A data-path limit on the clocks in place of the design limit.**
    ``set_max_transition 1.0 -data_path [all_clocks]`` in a copy of the
@@ -80,7 +80,7 @@ other pin over a limit, an unparsed report line or a session that does not end
 fails it. ``make signoff`` runs it with its two fault cases, which it must
 fail: the list without the ``spi_miso`` pad, and a design limit of 0.3 ns.
 
-On the release 1.0 database (with the ECO's parasitics, before
+On the closure run's database (with the ECO's parasitics, before
 ``flow/final_parasitics.tcl`` existed; the first row is the timer's ``pad``
 pin figure, which is higher than at the bond pad):
 
@@ -116,7 +116,7 @@ cases gave::
     FAIL board_pins/func/slow: 24886 pins over their limit off the board nets: _46362_/A0 0.890 (limit 0.300), ...
 
 Not covered by this check: the capacitance and fanout items, which the
-command judges itself and which passed in release 1.0 and in the second
+command judges itself and which passed in the closure run and in the second
 release run.
 
 Second release run

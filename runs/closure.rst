@@ -6,10 +6,10 @@ trial ran the back end from synthesis in a build folder of its own while the
 scripts were finished, and the release run then ran ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/``, on 6
 threads for the back end and 12 jobs for the command. This record covers
-both. The release run here is release 1.0. The README's figures now come
+both. The release run here is the closure run, which was not released. The README's figures now come
 from the third release run (``runs/third_release.rst``), and
 ``runs/layout.png`` and ``runs/signoff.csv`` are that run's; the excerpts in
-``runs/closure/`` are release 1.0's.
+``runs/closure/`` are the closure run's.
 
 Changes since the full sign-off
 -------------------------------

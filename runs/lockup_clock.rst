@@ -7,7 +7,7 @@ typical corner (sign-off's clock-pin limit of 150 ps).
 The tool's lines
 ----------------
 
-The release 1.0 run (``runs/closure.rst``) read::
+The closure run (``runs/closure.rst``) read::
 
     OPEN  clocks       14 of 16 items passed, 114 s
             fail slew/func/typ_1p20V_25C: 298.08 ps (at most 150), scan_chain7_lockup7/GATE_N; 1 of 6086 pins over
@@ -17,7 +17,7 @@ Cause
 -----
 
 Stitching places each lockup latch beside the flip-flop that it feeds, which
-is on another clock branch than the latch's own clock. On the release 1.0
+is on another clock branch than the latch's own clock. On the closure run's
 database the clock net of ``scan_chain7_lockup7`` is driven by the buffer
 ``clock_far_1718425`` at (1794, 1400) um and reaches five flip-flops of lane
 14 at y 1306 to 1325 um and the latch at (1809, 1841) um, 458 um from the
@@ -40,10 +40,10 @@ which also feeds the ``out_clk`` pad, and the slew at the pad's input rose
 from 0.468 to 0.532 ns at the typical corner (placement estimate), over the
 0.5 ns clock-path limit; it was not kept.
 
-Tree stage, release 1.0 placement
+Tree stage, closure run placement
 ---------------------------------
 
-The tree stage was run on the stitched database of the release 1.0 run with
+The tree stage was run on the stitched database of the closure run with
 each version of the step, and read with placement-estimated parasitics at the
 typical corner (``scripts/check_clock_tree.py`` and a timer session over the
 259 lockup latches):
@@ -55,7 +55,7 @@ typical corner (``scripts/check_clock_tree.py`` and a timer session over the
      - Distant-sink buffers
      - Worst lockup latch clock slew
      - ``out_clk`` pad input slew
-   * - release 1.0 (one buffer a net)
+   * - closure run (one buffer a net)
      - 37
      - 98 ps, ``scan_chain7_lockup7``
      - 0.468 ns
@@ -68,7 +68,7 @@ typical corner (``scripts/check_clock_tree.py`` and a timer session over the
      - 72 ps, ``scan_chain7_lockup2``
      - 0.468 ns
 
-The estimate reads the release 1.0 latch at 98 ps where sign-off read 298 ps
+The estimate reads the closure run's latch at 98 ps where sign-off read 298 ps
 on the routed wires, so these figures only rank the versions.
 
 Routed layout
@@ -82,7 +82,7 @@ modes:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
+     - Closure run
      - Second release run
    * - worst clock-pin slew at typical (sign-off, limit 150 ps)
      - 298.1 ps, ``scan_chain7_lockup7/GATE_N``
@@ -93,5 +93,5 @@ modes:
 
 The same run fails sign-off's port-register skew in shift mode (1.366 ns
 against 1.2) on four SPI registers, whose test-mode clock comes through the
-SPI clock mux with the same buffers as in release 1.0; that miss is described
+SPI clock mux with the same buffers as in the closure run; that miss is described
 in ``runs/second_release.rst``.

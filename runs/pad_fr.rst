@@ -186,7 +186,7 @@ board-side pins but not the bond pads' (see the closure record), and not from
 the bars.
 
 The change passed every check that it can touch on the trial, but it is not
-in release 1.0: that run had already passed its finish step when these
+in the closure run (``runs/closure.rst``): that run had already passed its finish step when these
 results came in, and a release layout has to stay the one that its commit
 rebuilds. It was adopted for the next release run (commit 90f54e1); its
 results on that layout are in ``runs/closure.rst``.

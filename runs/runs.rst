@@ -62,7 +62,7 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted
      - not recorded
      - ``closure.rst``, ``pad_fr.rst``
-   * - release 1.0
+   * - closure run
      - GDS, sealed and filled
      - +0.641 (func), +1.052 (shift)
      - 0
@@ -80,7 +80,7 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted, no ``Pad.fR`` note
      - 785,441
      - ``second_release.rst``, ``lockup_clock.rst``, ``board_pins.rst``
-   * - third release
+   * - third release (release 1.0)
      - GDS, sealed and filled
      - +0.597 (func), +0.265 (shift)
      - 0

@@ -3,8 +3,8 @@ Second release run on the frozen outline
 
 The second release run is ``make signoff SIGNOFF_ARGS=--record`` in a fresh
 clone with an empty ``build/``, on 6 threads for the back end and 12 jobs for
-the command, like the release 1.0 run of ``runs/closure.rst``. It carries three
-changes made after release 1.0:
+the command, like the closure run of ``runs/closure.rst``. It carries three
+changes made after the closure run:
 
 * the tree stage's distant-sink groups (``runs/lockup_clock.rst``, commit
   ffb61e9), for the lockup latch's clock slew;
@@ -37,7 +37,7 @@ route that followed ended with no overflow::
     full route after repair: no overflow
 
 After the restart the back end took from 00:23 to 02:22: global route 43
-minutes (its hold repair inserted 37 buffers; in release 1.0 the stage took 62
+minutes (its hold repair inserted 37 buffers; in the closure run the stage took 62
 minutes, most of it in hold repair), detailed route 29, the ECO 29 and the
 finish, stream, seal ring and fill 17. The command started at 02:22.
 
@@ -60,7 +60,7 @@ left out). It reads in part::
 What the changes gave:
 
 * **Lockup latch clock slew: fixed.** Every clock-pin slew item passes at
-  the typical corner; release 1.0 had 298 ps on ``scan_chain7_lockup7``.
+  the typical corner; the closure run had 298 ps on ``scan_chain7_lockup7``.
 * **Pad.fR: see DRC below.**
 * **Bond pad board pins:** the command still judges them and the ``tool:``
   row holds them open; the own board-net check stands in.
@@ -70,13 +70,13 @@ Two misses are new in this run, and neither was attempted in it:
 * **Port-register skew in shift mode, 1.366 ns against 1.2.** Four SPI
   registers take their test-mode clock from the ``clk`` pad through a chain
   of repeaters and the SPI clock mux, past the core tree. Their clock arrives
-  at 1.661 ns against a mean of 3.027 ns (release 1.0: 1.857 against 3.040,
+  at 1.661 ns against a mean of 3.027 ns (closure run: 1.857 against 3.040,
   1.182 ns of skew; closure trial 1.211 ns). The buffers on that path are the
   same cells at the same places in both layouts (traced in both final
   databases). The clock path to ``u_spi_slave.address[0]``, read with each
   layout's extracted slow parasitics, differs in one net: the last repeater
-  net before the mux's test input carries 0.30 pF in release 1.0 and 0.16 pF
-  here, and the mux takes 0.44 ns there against 0.29 ns here. Release 1.0 met
+  net before the mux's test input carries 0.30 pF in the closure run and 0.16 pF
+  here, and the mux takes 0.44 ns there against 0.29 ns here. The closure run met
   the limit through that longer route alone. The fix is a delay on the mux's
   test input, built at the tree stage against the core tree's latency.
 * **Two SRAM write-data pins over their slew limit, at every corner.**
@@ -101,13 +101,13 @@ the commit that adds them, with ``build/`` linked to this run's) gave::
 Figures
 -------
 
-.. list-table:: Slack (ns), release 1.0 and this run
+.. list-table:: Slack (ns), closure run and this run
    :header-rows: 1
 
    * - Mode, corner
-     - Setup, release 1.0
+     - Setup, closure run
      - Setup, this run
-     - Hold, release 1.0
+     - Hold, closure run
      - Hold, this run
    * - func, slow
      - +0.641

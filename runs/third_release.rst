@@ -18,7 +18,7 @@ The command's own line in the second release run::
 Cause: in test mode the SPI registers take ``clk`` from its pad through a
 chain of repeaters into the SPI clock mux's test input, past the core tree,
 so their clock arrived about 1.4 ns before the mean of all ``clk`` sinks.
-Release 1.0 met the limit only through a longer route on the last repeater net
+The closure run met the limit only through a longer route on the last repeater net
 (``runs/second_release.rst``).
 
 Fix (``flow/spi_test_clock.tcl``, sourced by the shift-mode repair of the tree
