@@ -89,3 +89,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted, no ``Pad.fR`` note
      - 784,759
      - ``third_release.rst``
+   * - release 1.1
+     - GDS, sealed and filled
+     - +0.554 (func), +0.524 (shift)
+     - 0
+     - +0.065 (func, fast), +0.049 (shift, slow)
+     - 0
+     - 0 counted
+     - 783,345
+     - ``release_1_1.rst``
