@@ -9,107 +9,102 @@ output with a forwarded clock. Configuration and a March C- memory BIST are
 reached over SPI. The chip has 93 pads around a digital core with ten SRAM
 macros on a 3008 um die, and runs at 100 MHz.
 
-<img src="runs/layout.png" width="360" alt="final hodonin-roc layout">
+<img src="runs/layout.png" width="360" alt="hodonin-roc floorplan from the release 1.1 database: macros, logic cells, pad ring, keep-out and top straps">
 
-## Release runs
+## Releases
 
-The layout is built by one `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone with an empty `build/`. Three such runs were made on the frozen outline.
+Each release is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+its commit with an empty `build/`, on 6 threads for the back end and 12 jobs
+for the command, with no restart.
 
-**The third release run** (`runs/third_release.rst`) is the one that the
-current commits rebuild; its figures are below. It ran from commit 456e655
-without a restart. Later commits change only documents, records and
-`signoff/pending`. It carries the fixes for the two design misses of the
-second release run, both at the tree stage: delay cells in front of the SPI
-clock mux's test input, which put the SPI registers' test-mode clock at the
-mean of the core tree (worst port-register offset in shift mode 0.871 ns at
-slow against 1.2; it was 1.366), and pin-edge repeaters for SRAM write-data
-nets whose driver is over 100 um away (the two derandomizer pins that read
-0.70 ns of slew now read 0.074 and 0.077 ns; worst SRAM input 0.438 ns against
-0.60).
+| Release | Commit | Run | Verdict | Open |
+|---|---|---|---|---|
+| 1.1 | 9affc8f | `runs/release_1_1.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
+| 1.0 | eba0fc3 (layout built at 456e655) | `runs/third_release.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the same two items, and the four that release 1.1 closed |
 
-**The design is not signed off.** The release run itself ended SIGNOFF FAIL
-on one item: the pending row for the port skew, which no longer matched a
-miss. The row was removed in commit 352d476, and the command was run again in
-full on the run's databases, in a clone of that commit with `build/` linked to
-the run's: SIGNOFF OPEN, 26 checks passed, open only the two pending items
-below (`runs/third_release/signoff_final_commit.txt`). Every own check passes in the
-release run, each fault case fails as it must, and LVS, DRC (0 counted),
-routing, antenna, setup and hold in both modes at every corner, clocks,
-gate-level simulation, equivalence, crossings, power, IR drop and the goals
-pass. Open, each with its figure, cause and attempts in `signoff/pending`:
+**Release 1.1** is the current release, and the figures below are its own. It
+closes four items of release 1.0 on the same outline, RTL and flow: the power,
+static drop and current density now rest on the sustained phase of the
+workload instead of the whole bench run; the IOVDD and IOVSS rings are
+analysed by an own check (`make power-io`); `spi_cs_n` and `spi_mosi` are
+timed from the falling edge of `spi_sclk` that launches them; and the Liberty
+views' `out_clk` arcs are usable and checked against the database
+(`make views-check`). Commits after 9affc8f change only records, generated
+documents and the README.
+
+**The design is not signed off.** Both releases end SIGNOFF OPEN with two
+items open, each with its figure, cause and attempts in `signoff/pending`:
 
 * electrical, a limit of the command (`tool:`): the 20 board-side pins of the
   output bond pads read 1.696 ns of slew at slow under the 8 pF board load
   against the SDC's 1.0 ns design limit. The command accepts the pad cells'
   pins on the same nets under `[[timing.macro_pin]]` but refuses the bond
-  pads' pins, whatever views are given (four attempts, the last on signoff
-  1.6d, `runs/board_pins.rst`). The project's own check
-  `make backend-board-check` stands in for these items and passes in every
-  mode and corner.
-* mutants: 25 of 30 caught against a bar of 26, after three rounds of bench
-  work; each of the five survivors has a reason checked against the RTL.
+  pads' pins, whatever views are given (five attempts, `runs/board_pins.rst`).
+  The project's own check `make backend-board-check` stands in for these items
+  and passes in every mode and corner.
+* mutants: 25 of 30 caught against a bar of 26, after four rounds of bench
+  work. Each of the five survivors has a reason checked against the RTL;
+  mutant 15 is caught only with `clk` at 12 ns, outside the interface.
 
-**The second release run** (`runs/second_release.rst`) ended SIGNOFF FAIL on
-the shift-mode port skew (1.366 ns), with the two SRAM write-data pins over
-their slew limit; it fixed release 1.0's lockup latch clock slew and the
-`Pad.fR` markers. **Release 1.0** (`runs/closure.rst`), the first run on the
-frozen outline, ended SIGNOFF FAIL on the bond pads' board pins, with the
-lockup latch's clock slew and the mutants open.
+Runs on the frozen outline that were not released are named by their
+records: the closure run (`runs/closure.rst`), which ended SIGNOFF FAIL on the
+bond pads' board pins with the lockup latch's clock slew and the mutants
+open, and the second release run (`runs/second_release.rst`), which ended
+SIGNOFF FAIL on the shift-mode port skew. `runs/runs.rst` lists every run.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.597 ns at slow (+2.495 typical, +3.530 fast) | third release |
-| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.164, +0.130, +0.073 ns; shift +0.092, +0.117, +0.046 ns | third release |
-| scan shift at 25 MHz | no negative slack | setup +0.265 ns at slow (`spi_miso` to the tester) | third release |
-| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core | third release |
-| utilization, cells and macros over the core | 52% | 52.2% (784,759 um2 of cells) | third release |
-| cells | about 31,000 | 31,095 logic cells at 32 lanes | first sign-off synthesis (`runs/first_signoff.rst`); 40,006 cells with buffers in the third release run's synthesis |
-| static IR drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | 0.28% VDD at 90.85 mW | third release |
-| current density at 1.25 times peak power | 60% of the LEF's DC limit | no item over 60% | third release, `make power-em` |
-| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.411 ns at slow | third release, `make backend-clock-check` |
-| clock-pin slew at typical (sign-off) | 150 ps | worst 91.7 ps | third release |
-| port-register skew (sign-off) | 1.2 ns in shift, 0.5 ns on `clk` and `link_clk` in func | shift 0.871 ns at slow; func 0.230 (`clk`), 0.200 (`link_clk`) | third release |
-| data slew | 1.0 ns and each pin's Liberty limit | no core or SRAM pin over (worst SRAM input 0.438 ns against 0.60 at slow); 20 bond-pad board pins at 1.696 ns, within the pad's tables | third release, `make backend-board-check` |
-| sustained trigger spacing | 100 cycles at 32 lanes | 100 | bench `workload` |
-| trigger pad to first word, empty queue | 64 cycles | 13 | bench `workload` |
-| peak-finder lanes | 16 to 32 | 32 | bench `workload` |
-| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains | third release, `make backend-scan-shift` |
-| DRC and LVS | clean | 0 markers counted, no `Pad.fR` note; LVS 26 of 26 | third release |
-| mutants | 26 of 30 | 25 of 30 | third release |
-| sign-off | SIGNOFF PASS | not reached | third release |
+All figures are from release 1.1 (`runs/release_1_1.rst`, commit 9affc8f), and
+`runs/signoff.csv` is that run's record.
 
-"third release" is the run of `runs/third_release.rst`; `runs/signoff.csv`
-is recorded from the command's second full run on its databases at commit
-352d476 (verdict SIGNOFF OPEN; the figures equal the release run's). `LANES` is 32, the lane count whose synthesis comes
-nearest the planned 31,000 cells.
+| Target | Required | Measured |
+|---|---|---|
+| core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.554 ns at slow (+2.470 typical, +3.541 fast) |
+| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.145, +0.135, +0.065 ns; shift +0.049, +0.136, +0.065 ns |
+| scan shift at 25 MHz | no negative slack | setup +0.524 ns at slow (`spi_miso` to the tester) |
+| SPI inputs, 40 ns after the falling edge | no negative slack | setup +7.502 ns, recovery +6.809 ns at slow; removal +0.265 ns at fast |
+| die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core |
+| utilization, cells and macros over the core | 52% | 52.2% (783,345 um2 of cells) |
+| cells | about 31,000 | 31,095 logic cells at 32 lanes (40,006 with buffers after synthesis) |
+| power at the sustained workload | reported | 125.84 mW (VDD 59.70, IOVDD 66.13) |
+| static drop at 1.25 times peak power | 2% a rail (1.6% at the workload) | VDD 0.48%, VSS 0.34%, IOVDD and IOVSS 0.09% |
+| current density at 1.25 times peak power | 60% of the LEF's DC limit | worst 56% of the allowance (Metal1 at a clock buffer's pin); I/O supply pad connections 26% |
+| clock-path slew, every tree pin, all corners and modes | 0.5 ns | worst 0.379 ns at slow (`make backend-clock-check`) |
+| clock-pin slew at typical (sign-off) | 150 ps | worst 74.3 ps |
+| port-register skew (sign-off) | 1.2 ns in shift, 0.5 ns on `clk` and `link_clk` in func | worst 0.730 ns |
+| data slew | 1.0 ns and each pin's Liberty limit | only the 20 bond-pad board pins over (1.696 ns at slow), within the pad's tables (`make backend-board-check`) |
+| sustained trigger spacing | 100 cycles at 32 lanes | 100 (bench `workload`) |
+| trigger pad to first word, empty queue | 64 cycles | 13 (bench `workload`) |
+| peak-finder lanes | 16 to 32 | 32 |
+| BIST and scan shift on the final netlist | pass | BIST and workload pass in gate simulation; shift passes through all eight chains |
+| DRC and LVS | clean | 0 markers counted; LVS 26 of 26 |
+| output link from the Liberty views | within 50 ps of the database's range | pass at slow, typical and fast |
+| mutants | 26 of 30 | 25 of 30 |
+| sign-off | SIGNOFF PASS | not reached |
+
+`LANES` is 32, the lane count whose synthesis comes nearest the planned
+31,000 cells.
 
 ## Open items
 
-The rows of `signoff/pending` stand for the items above, with their figures,
-causes and the attempts made. Other weaknesses found and not fixed:
+The rows of `signoff/pending` stand for the items above. Other weaknesses
+found and not fixed:
 
-* The SPI test clock's delay cells leave the least margin of the test modes:
-  `spi_miso` setup in shift mode +0.265 ns at slow, and hold from the core to
-  the SPI registers +0.046 ns at fast in shift and capture mode
-  (`runs/third_release.rst`). The delay is aimed with placement parasitics,
-  which put the SPI registers about 0.4 ns later than aimed on the routed
-  layout.
-* The IOVDD and IOVSS rails' drop and current density are analysed neither
-  by the command nor by an own check.
+* A read frame cut after its 8th and before its 16th clock edge makes the next
+  SPI read return 0 (Interface, Registers). The fix is prepared as a
+  functional ECO on the routed database and is not in a release.
+* The SPI test clock's delay cells are aimed with placement parasitics, which
+  put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
   cycles and can report a good memory as failing; the integration notes say
   not to issue one while a BIST runs.
-* A read frame cut after its 8th and before its 16th clock edge makes the next
-  SPI read return 0 (Interface, Registers).
-* The power figures average the whole bench workload run, of which the
-  sustained phase is 64%; at the sustained phase alone the output pads draw
-  about 1.5 times more (Power report).
-* The `out_clk` arcs of the Liberty views are not usable.
-* The ECO routes every signal net again, so its margins cover the change that
-  the second routing brings (`runs/eco_margins.rst`).
+* The I/O supply check takes the ring from the pad cells' LEF abstract, and
+  the pad cells' own connection from the pad opening to the ring as ideal.
+* The Liberty views cannot carry the credit for the clock path that the
+  outputs and `out_clk` share inside the die, so they read up to 0.23 ns more
+  pessimistic than the sign-off; they are checked on the output link only.
+* The timing ECO stage routes every signal net again, so its margins cover
+  the change that the second routing brings (`runs/eco_margins.rst`).
 
 ## Hand-off
 
@@ -122,7 +117,7 @@ and `make signoff` builds them too. None of them is committed.
 | abstract | `hodonin_roc.lef` | die outline and obstructions, signal pins on the bond pads' Metal5 and supply pins on TopMetal2, for package and board assembly |
 | netlist | `hodonin_roc.v`, `hodonin_roc.power.v` | final gate-level netlist without and with supply pins, for gate-level simulation and LVS |
 | parasitics | `hodonin_roc.{slow,typ,fast}.spef` | extracted RC as sign-off extracts it, capacitance scaled by 1.12, 1 and 0.88, resistance unscaled |
-| timing models | `hodonin_roc.{slow,typ,fast}.lib` | Liberty of the chip in `func` mode for board and system timing, written without board drivers; the `out_clk` arcs are not usable (see Open items) |
+| timing models | `hodonin_roc.{slow,typ,fast}.lib` | Liberty of the chip in `func` mode at nominal delay, one corner a session, written without board drivers; `out_clk` has one arc from `clk`, and `make views-check` compares the output link's timing with the database's at every corner |
 | constraints | `hodonin_roc.{func,shift,capture}.sdc` | the constraints of each mode |
 
 The documents in `doc/` go with them: the specification, the interface with
@@ -158,17 +153,22 @@ shift and four-state simulations with their fault cases, and
     make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (in the third release run, on 6 threads, 6 minutes
-to the clock tree and 111 from global route to the GDS), runs
-`signoff run signoff/hodonin_roc.toml` on them (91 minutes there, most of it
-in the DRC decks), and then the project's own checks (20 minutes):
-the floorplan check on the placed and on the final database with its fault
-cases, the scan shift on the stitched and on the final netlist, the
-four-state simulation, the clock trunk and clock slew check, the board-net
-slew check (which stands in for the command's slew items that its `tool:`
-row holds open), the power run with the electromigration check, the
-scan-capture hold check and the pinout's supply-pad rule, and it builds the
-hand-off views. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+final database and GDS (149 minutes in release 1.1, on 6 threads, with other
+work on the machine during detailed routing), runs
+`signoff run signoff/hodonin_roc.toml` on them (86 minutes, most of it in the
+DRC decks), and then the project's own checks (21 minutes): the floorplan
+check on the placed and on the final database with its fault cases, the scan
+shift on the stitched and on the final netlist, the four-state simulation,
+the clock trunk and clock slew check, the board-net slew check (which stands
+in for the command's slew items that its `tool:` row holds open), the power
+run with the electromigration check, the I/O supply check, the scan-capture
+hold check and the pinout's supply-pad rule, and it builds the hand-off views
+and checks their output-link timing. Each of these checks is run once more on
+a broken input, where it must fail. Only `SIGNOFF PASS` from `signoff` counts
+as signed off.
+
+After a run, `make power-report POWER_REPORT_RUN="..."` regenerates
+`doc/power_figures.rst` from its output.
 
 ## Layout of the repository
 
@@ -182,6 +182,6 @@ hand-off views. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `formal/` | the SBY proof of the trigger FIFO |
 | `constraints/` | one SDC for each mode |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | the floorplan, clock and board-net slew checks, scan shift, four-state and capture timing, electromigration, layout picture |
+| `scripts/` | the floorplan, clock and board-net slew checks, scan shift, four-state and capture timing, electromigration, I/O supply, timing-view check, power report, layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records, report excerpts, pictures |
