@@ -1,0 +1,40 @@
+ECO 1: RTL and bench side
+
+Function
+The read-ready reference in spi_slave is taken at command_done (8th rising
+edge of spi_sclk) of every frame instead of at read_load. Only the enable of
+u_spi_slave.ready_reference changes. read_load and every other register keep
+their next-state functions (make -f eco/eco.mk eco1-equiv: 61 of 62 compared
+signals proven, ready_reference unproven).
+
+Gate-level change for the layout
+Before: ready_reference D = mux2(S = not read_load, A0 = ready_synced, A1 = Q).
+After:  the same mux2 with S = not command_done.
+The released netlist already holds not command_done: it is the net that gates
+the u_spi_slave.address[*] and read_toggle updates (nand2 of nor3(~bit_count[2],
+bit_count[3], nand2(bit_count[0], bit_count[1])) and ~bit_count[4]). The not
+read_load net must stay, because it also selects the load of
+u_spi_slave.shift_out[*]. So the change is one pin moved on the ready_reference
+mux select, with no cell added or removed, when both nets are reachable where
+the mux sits. In the flow's synthesis of the released RTL these are mux2
+_61035_, old select net _03993_ and new select net _27320_; names in the
+placed database differ.
+
+A flat re-synthesis is not a usable reference for the layout change: ABC
+maps the whole chip again and 2,368 of 5,988 registers end up with another
+mapped cone, all but one without a change of function.
+
+Bench
+eco/tb.patch adds "spi cut_read A BITS [high]", the +then=NAME chained file
+(keeps the bench at twelve runs), and lets the monitor accept a spi_miso change
+at the rising edge of spi_cs_n that is followed by a new frame before the next
+spi_sclk falling edge (a cut read with spi_miso high hit it). The ECO design
+description runs "+test=resets +then=spi_cut_frames".
+
+Make targets (make -f eco/eco.mk ...)
+eco1-src            patched copy in build/eco1/src, fails if a hunk needs fuzz or an offset
+eco1-design         build/eco1/patched/{design.json,hodonin_roc.toml}
+eco1-bench          design and bench on the patched copy
+eco1-frozen-bench   released RTL under the patched bench, spi_cut_frames only (fails)
+eco1-equiv          next-state comparison of spi_slave
+eco1-synth          flow synthesis of both and eco/cone_diff.py

@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import random
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# Leaves are simulated in chunks of different bias, so that wide AND and OR terms also toggle. A chunk
+# takes the AND (or the OR) of that many random words, so a bit is set with 2**-n (or 1 - 2**-n).
+CHUNK = 512
+BIASES = [("and", 1)] * 4 + [(kind, depth) for depth in (2, 3, 5, 7) for kind in ("and", "or")]
+WIDTH = CHUNK * len(BIASES)
+MASK = (1 << WIDTH) - 1
+
+
+def register_base(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+def read_liberty(path):
+    cells = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
+        name = match.group(1)
+        start = match.end()
+        depth = 1
+        position = start
+        while depth:
+            brace = re.compile(r"[{}]").search(text, position)
+            depth += 1 if brace.group() == "{" else -1
+            position = brace.end()
+        body = text[start:position]
+        pins = {}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", body, re.S):
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", pin.group(2))
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin.group(2))
+            pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                  function.group(1) if function else None)
+        sequential = bool(re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable|clock_gating_integrated_cell)\s*[\(:]", body))
+        tristate = "three_state" in body
+        outputs = [pin for pin, (direction, _) in pins.items() if direction == "output"]
+        if sequential or tristate or len(outputs) != 1 or pins[outputs[0]][1] is None:
+            continue
+        function = pins[outputs[0]][1]
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"\b1\b", "MASK", expression)
+        inputs = [pin for pin, (direction, _) in pins.items() if direction == "input"]
+        cells[name] = {"output": outputs[0], "inputs": inputs, "function": function,
+                       "code": compile(f"({expression}) & MASK", name, "eval")}
+    return cells
+
+
+def read_netlist(path, liberties, work):
+    output = Path(work) / (Path(path).stem + ".json")
+    script = "".join(f"read_liberty -lib {lib}; " for lib in liberties)
+    script += f"read_verilog {path}; hierarchy -top hodonin_roc; write_json {output}"
+    subprocess.run(["yosys", "-q", "-p", script], check=True)
+    design = json.loads(output.read_text())
+    return design["modules"]["hodonin_roc"]
+
+
+class Netlist:
+    def __init__(self, module, cells):
+        self.cells = module["cells"]
+        self.library = cells
+        self.driver = {}
+        self.ports = {}
+        for name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                key = f"{name}[{index}]" if len(port["bits"]) > 1 else name
+                if port["direction"] == "input":
+                    self.driver[bit] = ("port", key)
+                else:
+                    self.ports[key] = bit
+        for name, cell in self.cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) != "output":
+                    continue
+                for index, bit in enumerate(bits):
+                    self.driver[bit] = ("cell", name, pin, index, len(bits))
+
+    def is_logic(self, name):
+        return self.cells[name]["type"] in self.library
+
+    def is_buffer(self, name):
+        return self.library[self.cells[name]["type"]]["function"] == "A"
+
+    # every input of a register, latch, clock gate, pad or macro, and every output port
+    def endpoints(self):
+        found = {}
+        for name, cell in self.cells.items():
+            if self.is_logic(name):
+                continue
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) != "input":
+                    continue
+                for index, bit in enumerate(bits):
+                    mterm = f"{pin}[{index}]" if len(bits) > 1 else pin
+                    found[(register_base(name), mterm)] = (name, mterm, bit)
+        for port, bit in self.ports.items():
+            found[("port", port)] = ("port", port, bit)
+        return found
+
+    def leaf_key(self, bit):
+        if bit in ("0", "1"):
+            return ("const", bit)
+        if bit in ("x", "z"):
+            return ("const", "0")
+        source = self.driver.get(bit)
+        if source is None:
+            return ("undriven", bit)
+        if source[0] == "port":
+            return source
+        _, name, pin, index, width = source
+        if self.is_logic(name):
+            return None
+        return ("pin", register_base(name), f"{pin}[{index}]" if width > 1 else pin)
+
+    def inputs(self, name):
+        cell = self.cells[name]
+        return {pin: cell["connections"][pin][0] for pin in self.library[cell["type"]]["inputs"]}
+
+    # random simulation value and structural hash of each net, leaves alike in both netlists
+    def evaluate(self, leaf_values):
+        value = {}
+        shape = {}
+        for start in list(self.driver) + [bit for bits in self.ports.values() for bit in [bits]]:
+            stack = [start]
+            while stack:
+                bit = stack[-1]
+                if bit in value:
+                    stack.pop()
+                    continue
+                key = self.leaf_key(bit)
+                if key is not None:
+                    if key[0] == "const":
+                        value[bit] = MASK if key[1] == "1" else 0
+                    else:
+                        value[bit] = leaf_values(key)
+                    shape[bit] = hash(key)
+                    stack.pop()
+                    continue
+                name = self.driver[bit][1]
+                pending = [net for net in self.inputs(name).values() if net not in value]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                cell = self.library[self.cells[name]["type"]]
+                arguments = {pin: value[net] for pin, net in self.inputs(name).items()}
+                arguments["MASK"] = MASK
+                value[bit] = eval(cell["code"], {}, arguments)
+                if self.is_buffer(name):
+                    shape[bit] = shape[self.inputs(name)["A"]]
+                else:
+                    shape[bit] = hash((re.sub(r"_\d+$", "", self.cells[name]["type"]),
+                                       tuple(sorted((pin, shape[net]) for pin, net in self.inputs(name).items()))))
+                stack.pop()
+        return value, shape
+
+
+def leaf_source(seed):
+    cache = {}
+
+    def values(key):
+        if key not in cache:
+            generator = random.Random(f"{seed}:{key}")
+            word = 0
+            for index, (kind, depth) in enumerate(BIASES):
+                chunk = generator.getrandbits(CHUNK)
+                for _ in range(depth - 1):
+                    if kind == "and":
+                        chunk &= generator.getrandbits(CHUNK)
+                    else:
+                        chunk |= generator.getrandbits(CHUNK)
+                word |= chunk << (index * CHUNK)
+            cache[key] = word
+        return cache[key]
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--frozen", required=True, help="synthesis netlist of the frozen design")
+    parser.add_argument("--synth", required=True, help="synthesis netlist of the changed design")
+    parser.add_argument("--inventory", required=True, help="instance and master of each cell in the database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    library = {}
+    for path in arguments.liberty:
+        library.update(read_liberty(path))
+    with tempfile.TemporaryDirectory() as work:
+        frozen = Netlist(read_netlist(arguments.frozen, arguments.liberty, work), library)
+        changed = Netlist(read_netlist(arguments.synth, arguments.liberty, work), library)
+
+    database = {}
+    by_base = {}
+    for line in Path(arguments.inventory).read_text().splitlines():
+        name, master = line.split()
+        plain = name.replace("\\", "")
+        database[plain] = (name, master)
+        by_base.setdefault(register_base(plain), []).append(name)
+
+    leaves = leaf_source("hodonin")
+    frozen_value, frozen_shape = frozen.evaluate(leaves)
+    changed_value, changed_shape = changed.evaluate(leaves)
+
+    frozen_ends = frozen.endpoints()
+    changed_ends = changed.endpoints()
+    added = sorted(set(changed_ends) - set(frozen_ends))
+    removed = sorted(set(frozen_ends) - set(changed_ends))
+    same_shape = 0
+    same_value = 0
+    differing = []
+    for key in sorted(set(changed_ends) & set(frozen_ends)):
+        old_bit = frozen_ends[key][2]
+        new_bit = changed_ends[key][2]
+        if frozen_shape[old_bit] == changed_shape[new_bit]:
+            same_shape += 1
+        elif frozen_value[old_bit] == changed_value[new_bit]:
+            same_value += 1
+        else:
+            differing.append(key)
+
+    report = open(arguments.report, "w")
+    print(f"endpoints {len(changed_ends)}: same structure {same_shape}, other structure and same response "
+          f"{same_value}, different {len(differing)}", file=report)
+    for key in added:
+        print(f"endpoint only in the changed netlist: {' '.join(key)}", file=report)
+    for key in removed:
+        print(f"endpoint only in the frozen netlist: {' '.join(key)}", file=report)
+    if added or removed:
+        report.close()
+        sys.exit(f"registers or pins added or removed, which this stage does not handle: see {arguments.report}")
+
+    # frozen nets that the database still has, by response, for reuse in the new cones
+    def balanced(word):
+        ones = bin(word).count("1")
+        return WIDTH // 64 < ones < WIDTH - WIDTH // 64
+
+    reusable = {}
+    for bit, source in frozen.driver.items():
+        word = frozen_value.get(bit)
+        if word is None or not balanced(word):
+            continue
+        if source[0] == "cell" and frozen.is_logic(source[1]):
+            name = source[1]
+            if frozen.is_buffer(name) or name not in database:
+                continue
+            instance, master = database[name]
+            if re.sub(r"_\d+$", "", master) != re.sub(r"_\d+$", "", frozen.cells[name]["type"]):
+                continue
+            reusable.setdefault(word, ("pin", instance, source[2]))
+
+    cells = []
+    pins = []
+    made = {}
+    counter = {"cell": 0, "net": 0}
+
+    def reference(key):
+        kind, base, mterm = key
+        names = by_base.get(base, [])
+        if len(names) != 1:
+            sys.exit(f"{base}: {len(names)} cells of that name in the database")
+        return ("pin", names[0], mterm)
+
+    def build(bit):
+        if bit in made:
+            return made[bit]
+        key = changed.leaf_key(bit)
+        if key is not None:
+            if key[0] == "const":
+                made[bit] = ("const", key[1])
+            elif key[0] == "pin":
+                made[bit] = reference(key)
+            else:
+                sys.exit(f"cone reaches {key}, which the database cannot provide")
+            return made[bit]
+        name = changed.driver[bit][1]
+        if changed.is_buffer(name):
+            made[bit] = build(changed.inputs(name)["A"])
+            return made[bit]
+        word = changed_value[bit]
+        if word in reusable:
+            made[bit] = reusable[word]
+            return made[bit]
+        counter["net"] += 1
+        net = ("new", f"{arguments.prefix}net_{counter['net']}")
+        made[bit] = net
+        counter["cell"] += 1
+        instance = f"{arguments.prefix}{counter['cell']}"
+        master = changed.cells[name]["type"]
+        cells.append((instance, master))
+        pins.append((instance, library[master]["output"], net))
+        for pin, source in changed.inputs(name).items():
+            pins.append((instance, pin, build(source)))
+        return net
+
+    endpoints = []
+    for key in differing:
+        name, mterm, bit = changed_ends[key]
+        if key[0] == "port":
+            sys.exit(f"output port {mterm} changes, which this stage does not handle")
+        if mterm in ("CLK", "GATE"):
+            sys.exit(f"the clock of {name} changes, which this stage does not handle")
+        if changed.cells[name]["port_directions"].get(mterm.split("[")[0]) != "input":
+            sys.exit(f"{name}/{mterm} is not an input")
+        target = reference(("pin", register_base(name), mterm))
+        endpoints.append((target[1], mterm, build(bit)))
+        print(f"changed: {target[1]}/{mterm}", file=report)
+    for instance, master in cells:
+        print(f"added: {instance} {master}", file=report)
+    print(f"cells added {len(cells)}, cone inputs reused {sum(1 for *_, ref in pins if ref[0] == 'pin')}", file=report)
+    report.close()
+
+    def quote(ref):
+        return "{" + " ".join("{" + word + "}" for word in ref) + "}"
+
+    with open(arguments.patch, "w") as stream:
+        stream.write("set eco_cells {\n")
+        for instance, master in cells:
+            stream.write(f"  {{{instance} {master}}}\n")
+        stream.write("}\nset eco_pins {\n")
+        for instance, pin, ref in pins:
+            stream.write(f"  {{{{{instance}}} {pin} {quote(ref)}}}\n")
+        stream.write("}\nset eco_endpoints {\n")
+        for instance, pin, ref in endpoints:
+            stream.write(f"  {{{{{instance}}} {pin} {quote(ref)}}}\n")
+        stream.write("}\n")
+
+
+if __name__ == "__main__":
+    main()
