@@ -30,7 +30,8 @@ analysed by an own check (`make power-io`); `spi_cs_n` and `spi_mosi` are
 timed from the falling edge of `spi_sclk` that launches them; and the Liberty
 views' `out_clk` arcs are usable and checked against the database
 (`make views-check`). Commits after 9affc8f change only records, generated
-documents and the README.
+documents, the README and the prepared ECO 1 files, which `make signoff` does
+not run.
 
 **The design is not signed off.** Both releases end SIGNOFF OPEN with two
 items open, each with its figure, cause and attempts in `signoff/pending`:
