@@ -98,3 +98,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted
      - 783,345
      - ``release_1_1.rst``
+   * - ECO 1 trial on release 1.1
+     - GDS, sealed and filled (ECO level)
+     - +0.554 (func), +0.524 (shift)
+     - 0
+     - +0.065 (func, fast), +0.049 (shift, slow)
+     - 0
+     - not run
+     - 783,345 and 2 cells added, 1 removed
+     - ``eco1_trials.rst``

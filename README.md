@@ -94,8 +94,8 @@ found and not fixed:
 * A read frame cut after its 8th and before its 16th clock edge makes the next
   SPI read return 0 (Interface, Registers). The fix is prepared as a
   functional ECO on the routed database (`eco/`, `flow/eco1.tcl`,
-  `signoff/hodonin_roc_eco1.toml`), which `make signoff` does not run yet and
-  which is not in a release.
+  `signoff/hodonin_roc_eco1.toml`, trials in `runs/eco1_trials.rst`), which
+  `make signoff` does not run yet and which is not in a release.
 * The SPI test clock's delay cells are aimed with placement parasitics, which
   put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
