@@ -91,11 +91,11 @@ All figures are from release 1.1 (`runs/release_1_1.rst`, commit 9affc8f), and
 The rows of `signoff/pending` stand for the items above. Other weaknesses
 found and not fixed:
 
-* A read frame cut after its 8th and before its 16th clock edge makes the next
-  SPI read return 0 (Interface, Registers). The fix is prepared as a
-  functional ECO on the routed database (`eco/`, `flow/eco1.tcl`,
-  `signoff/hodonin_roc_eco1.toml`, trials in `runs/eco1_trials.rst`), which
-  `make signoff` does not run yet and which is not in a release.
+* In the frozen design (release 1.1's layout), a read frame cut after its 8th
+  and before its 16th clock edge makes the next SPI read return 0. ECO 1 fixes
+  it on the routed database (`eco/`, `flow/eco1.tcl`,
+  `signoff/hodonin_roc_eco1.toml`, trials in `runs/eco1_trials.rst`), and
+  `make signoff` runs it; the Interface marks the changed rows.
 * The SPI test clock's delay cells are aimed with placement parasitics, which
   put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
@@ -169,6 +169,18 @@ hold check and the pinout's supply-pad rule, and it builds the hand-off views
 and checks their output-link timing. Each of these checks is run once more on
 a broken input, where it must fail. Only `SIGNOFF PASS` from `signoff` counts
 as signed off.
+
+Once the final GDS exists, the same target starts ECO 1 (Interface, SPI, the
+rows marked "changed by ECO 1") in the background in `build/eco1`: the patched
+sources, the ECO stage on `build/backend/final.odb` (`flow/eco1.mk`),
+`signoff run signoff/hodonin_roc_eco1.toml` with its own output folder beside
+the frozen design's command run, and the own checks on the ECO build
+(floorplan, scan shift through every chain of the ECO netlist, clock tree,
+board-net slew, power with electromigration and the I/O supply, an unchanged
+pinout, and the views with their check). The ECO's scan-capture hold check
+runs last, after both sets of own checks. The ECO log is
+`build/eco1/signoff.log`, and a failure there fails the target. `eco/README.txt`
+describes the patches and the ECO's own make targets.
 
 After a run, `make power-report POWER_REPORT_RUN="..."` regenerates
 `doc/power_figures.rst` from its output.
