@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/hodonin_roc.toml
 PYTHON ?= python3
 
 .PHONY: all ci function model-test model-case formal early signoff signoff-eco1 eco1-capture-timing \
-	eco1-pinout-check eco1-pinout-fault clean
+	eco1-pinout-check eco1-pinout-fault eco1-views clean
 
 all: scan-stitch
 
@@ -50,6 +50,11 @@ runs/placement.png: $(FLOW_BUILD)/detail_place.odb scripts/layout_picture.py
 runs/layout.png: build/backend/final.gds scripts/layout_picture.py
 	klayout -zz -rd infile=build/backend/final.def -rd outfile=$@ -r scripts/layout_picture.py
 
+# picture of the area that ECO 1 changed, from the ECO's final DEF and the stage's log
+runs/eco1_layout.png: $(ECO1_BACKEND)/final.gds scripts/eco1_picture.py
+	klayout -zz -rd eco_def=$(ECO1_BACKEND)/final.def -rd frozen_def=build/backend/final.def \
+		-rd log=$(ECO1_BACKEND)/logs/eco1.log -rd outfile=$@ -r scripts/eco1_picture.py 2>&1 | grep '^eco1_picture'
+
 # scan capture: hold between the former clock domains, all on clk, at each corner
 capture-timing: build/backend/final.odb
 	@mkdir -p build/reports
@@ -68,7 +73,7 @@ signoff: backend-finish
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
 		backend-board-check backend-board-check-fault \
 		power-ir power-em power-em-fault power-io power-io-fault capture-timing pinout-check pinout-fault \
-		views views-check views-check-fault || status=1; \
+		views views-check views-check-fault VIEWS_ECO1=0 || status=1; \
 	wait $$eco1 || { status=1; tail -60 $(ECO1_BUILD)/signoff.log; }; \
 	$(MAKE) --no-print-directory eco1-capture-timing || status=1; \
 	exit $$status
@@ -79,7 +84,7 @@ signoff: backend-finish
 # ECO1_BUILD stays at its default here.
 ECO1_SIGNOFF_CONFIG = signoff/hodonin_roc_eco1.toml
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-ECO1_OWN = -o $(ECO1_BACKEND)/final.gds BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
+ECO1_OWN = -o $(ECO1_BACKEND)/final.gds VIEWS_ECO1=0 BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
 	FROZEN_ODB=$(BACKEND_BUILD)/final.odb SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
 	POWER_BUILD=$(ECO1_BUILD)/power POWER_ODB=$(ECO1_BACKEND)/final.odb \
 	VIEWS_BUILD=$(ECO1_BUILD)/views
@@ -91,8 +96,22 @@ signoff-eco1:
 		--out $(ECO1_SIGNOFF_OUT)/hodonin_roc_eco1 || status=1; \
 	$(MAKE) -k $(ECO1_OWN) backend-floorplan-check backend-scan-shift backend-clock-check \
 		backend-board-check backend-board-check-fault power-ir power-em power-em-fault power-io power-io-fault \
-		eco1-pinout-check eco1-pinout-fault views views-check views-check-fault || status=1; \
+		eco1-pinout-check eco1-pinout-fault views views-check views-check-fault eco1-frozen-bench-fails || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO1_BACKEND)/final.odb -o $(ECO1_BUILD)/frozen_layout/final.slow.spef \
+		eco1-timing-frozen eco1-timing || status=1; \
 	exit $$status
+
+# make views builds the ECO layout's views as well, in build/eco1/views. make signoff builds each set in its
+# own branch, with VIEWS_ECO1=0.
+VIEWS_ECO1 ?= 1
+ifeq ($(VIEWS_ECO1),1)
+views: eco1-views
+endif
+
+eco1-views:
+	$(MAKE) --no-print-directory eco1-design
+	$(MAKE) --no-print-directory FROZEN_ODB=$(BACKEND_BUILD)/final.odb eco1-finish
+	$(MAKE) --no-print-directory $(ECO1_OWN) views
 
 # scan capture timing of the ECO database
 # capture_timing.tcl extracts into build/reports/capture whatever the database, so this runs after the

@@ -28,13 +28,20 @@ Bench
 eco/tb.patch adds "spi cut_read A BITS [high]", the +then=NAME chained file
 (keeps the bench at twelve runs), and lets the monitor accept a spi_miso change
 at the rising edge of spi_cs_n that is followed by a new frame before the next
-spi_sclk falling edge (a cut read with spi_miso high hit it). The ECO design
-description runs "+test=resets +then=spi_cut_frames".
+spi_sclk falling edge (a cut read with spi_miso high hit it), and
+"spi period_ns NS" for the spi_sclk period (at least the interface's 100 ns).
+The ECO design description runs "+test=resets +then=spi_cut_frames". The
+cut-frame run ends with pairs of whole reads at spi_sclk periods of 100 to
+109 ns: with the read-ready reference taken at the 8th edge, a core bridge
+that keeps flipping its ready toggle (the mutant read_reference stuck at 0)
+returns correct data at a 100 ns period in simulation and 0 at some other
+periods.
 
 Make targets (make -f eco/eco.mk ...)
 eco1-src            patched copy in build/eco1/src, fails if a hunk needs fuzz or an offset
 eco1-design         build/eco1/patched/{design.json,hodonin_roc.toml}
 eco1-bench          design and bench on the patched copy
 eco1-frozen-bench   released RTL under the patched bench, spi_cut_frames only (fails)
+eco1-frozen-bench-fails  the same as a check: passes only if that run fails with reads of 0
 eco1-equiv          next-state comparison of spi_slave
 eco1-synth          flow synthesis of both and eco/cone_diff.py

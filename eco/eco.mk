@@ -3,7 +3,7 @@ ECO1_SOURCE = $(ECO1_BUILD)/src
 ECO1_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
 ECO1_SIGNOFF_OUT ?= $(ECO1_BUILD)/signoff
 
-.PHONY: eco1-src eco1-design eco1-frozen-design eco1-bench eco1-frozen-bench eco1-model-test eco1-equiv eco1-synth eco1-clean
+.PHONY: eco1-src eco1-design eco1-frozen-design eco1-bench eco1-frozen-bench eco1-frozen-bench-fails eco1-model-test eco1-equiv eco1-synth eco1-clean
 
 # patched copy of the released sources
 # Hunks must match exactly: fuzz and offsets are refused, so a patch that no
@@ -31,6 +31,15 @@ eco1-bench: eco1-design
 # expected to fail: the released RTL returns 0 for the read after a cut frame
 eco1-frozen-bench: eco1-frozen-design
 	signoff run $(ECO1_BUILD)/frozen/hodonin_roc.toml --only design,bench -j 2 --out $(ECO1_SIGNOFF_OUT)/frozen
+
+# the same run as a check: it passes only if the released RTL fails the cut-frame run, with reads of 0
+eco1-frozen-bench-fails: eco1-frozen-design
+	! signoff run $(ECO1_BUILD)/frozen/hodonin_roc.toml --only design,bench -j 2 --out $(ECO1_SIGNOFF_OUT)/frozen \
+		> $(ECO1_BUILD)/frozen_bench.log 2>&1
+	grep -q '^BENCH FAIL' $(ECO1_SIGNOFF_OUT)/frozen/bench/run.test=spi_cut_frames.log
+	grep -q 'spi error: ID reads 0000' $(ECO1_SIGNOFF_OUT)/frozen/bench/run.test=spi_cut_frames.log
+	@echo "PASS eco1-frozen-bench-fails: the released RTL fails the cut-frame run: $$(grep -E '^(run |BENCH)' \
+		$(ECO1_SIGNOFF_OUT)/frozen/bench/run.test=spi_cut_frames.log | tr '\n' ' ')"
 
 eco1-model-test: eco1-src
 	cd $(ECO1_SOURCE) && python3 -m pytest -q model

@@ -1,6 +1,16 @@
 --- a/tb/spi_driver.sv
 +++ b/tb/spi_driver.sv
-@@ -113,8 +113,8 @@
+@@ -34,7 +34,8 @@
+   output real         read_last
+ );
+ 
+-  localparam real HALF = 50.0;
++  // half of the spi_sclk period, 50 ns unless a command file sets another period
++  real         HALF;
+   localparam real LEAD = 50.0;
+   localparam real MOSI_DELAY = 20.0;
+ 
+@@ -113,8 +114,8 @@
        last_threshold[address - 'h40] = data[9:0];
    endtask
  
@@ -11,7 +21,7 @@
      if (address == 3)
        expected = 16'(last_latency);
      else if (address == 4)
-@@ -124,14 +124,19 @@
+@@ -124,14 +125,19 @@
      else if (address >= 'h40 && address < 'h60)
        expected = 16'(last_threshold[address - 'h40]);
      else
@@ -34,7 +44,7 @@
      received = '0;
      spi_cs_n = 1'b0;
      #(LEAD - 30.0);
-@@ -150,7 +155,13 @@
+@@ -150,7 +156,13 @@
          if (bits[38:32] == 7'h01 && bits[19])
            clear_time = rise[24];
        end
@@ -49,7 +59,7 @@
        spi_sclk = 1'b0;
        #(MOSI_DELAY);
        if (k < length)
-@@ -196,6 +207,26 @@
+@@ -196,6 +208,26 @@
        $display("%0.1f ns spi: read %02h = %04h", $realtime, address, data);
    endtask
  
@@ -76,7 +86,7 @@
    function automatic int factor(string word);
      int value;
      value = 0;
-@@ -388,6 +419,8 @@
+@@ -388,6 +420,8 @@
          read(number(words[1]), value);
          check(number(words[1]), value, words);
        end
@@ -85,7 +95,19 @@
        "poll": begin
          int address;
          int mask;
-@@ -441,10 +474,54 @@
+@@ -415,6 +449,11 @@
+         model_config();
+       "gap":
+         gap = real'(number(words[1]));
++      "period_ns": begin
++        if (number(words[1]) < 100)
++          fail($sformatf("spi_sclk period of %0d ns is below the interface's 100 ns", number(words[1])));
++        HALF = real'(number(words[1])) / 2.0;
++      end
+       "wait_ns":
+         #(real'(number(words[1])));
+       "wait":
+@@ -441,16 +480,61 @@
      endcase
    endtask
  
@@ -142,7 +164,14 @@
      // spi_cs_n rises at 3 ns, after rst_n has fallen, so that resets taken from it act from any start state
      spi_sclk = 1'b0;
      spi_cs_n = 1'b0;
-@@ -474,46 +551,10 @@
+     spi_mosi = 1'b0;
+     lanes = 8'd32;
+     gap = 60.0;
++    HALF = 50.0;
+     own_sync = 0;
+     done = 1'b0;
+     errors = 0;
+@@ -474,46 +558,10 @@
      spi_cs_n = 1'b1;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -253,7 +282,7 @@
  32-lane RTL.
  
  .. list-table::
-@@ -172,6 +175,13 @@
+@@ -172,6 +175,14 @@
         eight points of a first pass that waits for the second pass of the
         event before, followed by a read at the least ``spi_cs_n`` high time
       - 129,700
@@ -262,12 +291,13 @@
 +       edge or inside the last high phase, at the least ``spi_cs_n`` high time,
 +       each followed by a read of ``ID`` and a write and read-back of
 +       ``LATENCY``; a write or a second cut frame between a cut frame and the
-+       next read; a cut write frame after a cut read
-+     - 64,000
++       next read; a cut write frame after a cut read; pairs of whole reads
++       at ``spi_sclk`` periods of 100 to 109 ns
++     - 71,000
  
  Command files
  -------------
-@@ -226,6 +236,11 @@
+@@ -226,10 +237,18 @@
     * - ``spi read A V [MASK]``
       - read frame and compare; V may be ``>=N``, ``=id``, ``=cycles``,
         ``=events``, ``=refused``, ``=flagged``, ``=sticky`` or ``=busy``
@@ -279,3 +309,10 @@
     * - ``spi poll A V MASK N``
       - read until the masked value is V, at most N times
     * - ``spi gap NS``, ``spi wait_ns NS``, ``spi wait N``, ``spi align N``
+      - ``spi_cs_n`` high time between frames, waits
++   * - ``spi period_ns NS``
++     - ``spi_sclk`` period of the frames that follow (100 ns at the start of a
++       run, at least 100 ns)
+    * - ``spi after_reset NS``, ``spi drain``, ``spi model_config``
+      - wait NS after ``rst_n`` rises; wait until settled; write
+        ``model_case/config.hex``

@@ -18,6 +18,25 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["_61035_", "u_spi_slave.ready_reference"]
 reason = "the ECO re-references u_spi_slave.ready_reference at command_done of every frame, so new gates (eco1_*) drive that register's D pin and the multiplexer _61035_ that drove it before is removed; the tree gains no flop"
 
+# Goals from the patch's synthesized difference (scripts/eco1_cones.py on the frozen and the patched
+# synthesis; derivation in runs/eco1.rst): the changed register's next-state cone gains a mux2 and a nand2
+# and loses the mux2 that drove it, and no cell other than those is placed anew, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Two nets are new, one is removed and five have changed pins. A neighbour routed again to clear a new pin
 # may add a few, but a route that rewrites frozen wiring, such as the trunks' tapered ends, changes hundreds.
 [[goal]]

@@ -38,3 +38,12 @@ spi read 0x03 0x0143
 spi cut_read 0x2c 10
 spi read 0x03 0x0143
 spi read 0x2c 0x0107
+
+# pairs of whole reads at spi_sclk periods of 100 to 109 ns, so that the
+# turnaround byte falls at another count of clk cycles after the 8th edge
+repeat 10
+spi period_ns 100+%i
+spi read 0x00 =id
+spi read 0x03 0x0143
+end
+spi period_ns 100

@@ -177,8 +177,12 @@ sources, the ECO stage on `build/backend/final.odb` (`flow/eco1.mk`),
 the frozen design's command run, and the own checks on the ECO build
 (floorplan, scan shift through every chain of the ECO netlist, clock tree,
 board-net slew, power with electromigration and the I/O supply, an unchanged
-pinout, and the views with their check). The ECO's scan-capture hold check
-runs last, after both sets of own checks. The ECO log is
+pinout, and the views with their check), the cut-frame run on the frozen RTL,
+which must fail, and timing of the frozen and the ECO database in every mode
+at the slow and fast corners from their own extracted parasitics. The ECO's
+scan-capture hold check runs last, after both sets of own checks.
+`make views` builds the ECO layout's views in `build/eco1/views` as well, and
+`make runs/eco1_layout.png` draws the area that the ECO changed. The ECO log is
 `build/eco1/signoff.log`, and a failure there fails the target. `eco/README.txt`
 describes the patches and the ECO's own make targets.
 
