@@ -107,3 +107,12 @@ reports. Figures before the clock tree use ideal clocks.
      - not run
      - 783,345 and 2 cells added, 1 removed
      - ``eco1_trials.rst``
+   * - release 1.2 (frozen design and ECO 1)
+     - GDS, sealed and filled, at both levels
+     - +0.554 (func), +0.524 (shift), both levels
+     - 0
+     - +0.065 (func, fast), +0.049 (shift, slow), both levels
+     - 0
+     - 0 counted at both levels
+     - 783,345 (frozen), 783,353 (ECO: 2 cells added, 1 removed)
+     - ``release_1_2.rst``, ``eco1.rst``

@@ -14,37 +14,50 @@ macros on a 3008 um die, and runs at 100 MHz.
 ## Releases
 
 Each release is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-its commit with an empty `build/`, on 6 threads for the back end and 12 jobs
-for the command, with no restart.
+its commit with an empty `build/`, on 6 threads for the back end, with no
+restart (the command on 12 jobs up to release 1.1; 8 for the frozen design and
+6 for the ECO level, side by side, in release 1.2).
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
+| 1.2 | 7e1ae3a | `runs/release_1_2.rst`, `runs/eco1.rst` | `hodonin_roc` and `hodonin_roc_eco1`: SIGNOFF OPEN, 27 and 28 checks passed, every own check passing | at both levels the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
 | 1.1 | 9affc8f | `runs/release_1_1.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
 | 1.0 | eba0fc3 (layout built at 456e655) | `runs/third_release.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the same two items, and the four that release 1.1 closed |
 
-**Release 1.1** is the current release, and the figures below are its own. It
-closes four items of release 1.0 on the same outline, RTL and flow: the power,
+**Release 1.2** is the current release. It is functional ECO 1 on the
+routed database of the frozen design: a read frame cut after its 8th and
+before its 16th `spi_sclk` edge no longer makes the next read return 0
+(Interface, SPI, the rows marked "changed by ECO 1"). The frozen RTL,
+constraints and flow are unchanged and rebuild release 1.1's layout in the
+same run; the patch (`eco/`) adds 2 cells, removes 1, moves none and
+reroutes 9 nets, and level `hodonin_roc_eco1` is signed off as far as the
+frozen design, with the same two items open. The cut-frame run fails on the
+frozen RTL and passes on the patched RTL, and the ECO netlist passes BIST and
+the workload in gate simulation. Commits after 7e1ae3a change only records,
+the README and the text of `signoff/pending`.
+
+**Release 1.1** closes four items of release 1.0 on the same outline, RTL and flow: the power,
 static drop and current density now rest on the sustained phase of the
 workload instead of the whole bench run; the IOVDD and IOVSS rings are
 analysed by an own check (`make power-io`); `spi_cs_n` and `spi_mosi` are
 timed from the falling edge of `spi_sclk` that launches them; and the Liberty
 views' `out_clk` arcs are usable and checked against the database
-(`make views-check`). Commits after 9affc8f change only records, generated
-documents, the README and the prepared ECO 1 files, which `make signoff` does
-not run.
+(`make views-check`).
 
-**The design is not signed off.** Both releases end SIGNOFF OPEN with two
+**The design is not signed off.** Every release ends SIGNOFF OPEN with two
 items open, each with its figure, cause and attempts in `signoff/pending`:
 
 * electrical, a limit of the command (`tool:`): the 20 board-side pins of the
   output bond pads read 1.696 ns of slew at slow under the 8 pF board load
   against the SDC's 1.0 ns design limit. The command accepts the pad cells'
   pins on the same nets under `[[timing.macro_pin]]` but refuses the bond
-  pads' pins, whatever views are given (five attempts, `runs/board_pins.rst`).
+  pads' pins, whatever views are given (six attempts, `runs/board_pins.rst`;
+the sixth on release 1.1's database).
   The project's own check `make backend-board-check` stands in for these items
   and passes in every mode and corner.
-* mutants: 25 of 30 caught against a bar of 26, after four rounds of bench
-  work. Each of the five survivors has a reason checked against the RTL;
+* mutants: 25 of 30 caught against a bar of 26 at both levels, after four
+  rounds of bench work (and, at the ECO level, reads at `spi_sclk` periods of
+  100 to 109 ns that catch a mutant which the ECO had hidden). Each of the five survivors has a reason checked against the RTL;
   mutant 15 is caught only with `clk` at 12 ns, outside the interface.
 
 Runs on the frozen outline that were not released are named by their
@@ -55,8 +68,10 @@ SIGNOFF FAIL on the shift-mode port skew. `runs/runs.rst` lists every run.
 
 ## Targets and results
 
-All figures are from release 1.1 (`runs/release_1_1.rst`, commit 9affc8f), and
-`runs/signoff.csv` is that run's record.
+All figures are from release 1.2 (`runs/release_1_2.rst`, commit 7e1ae3a), in
+which the frozen design rebuilt to release 1.1's figures and the ECO level
+read the same figures to the digits shown; `runs/signoff.csv` is that run's
+record of both levels.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -156,10 +171,10 @@ shift and four-state simulations with their fault cases, and
     make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (149 minutes in release 1.1, on 6 threads, with other
-work on the machine during detailed routing), runs
-`signoff run signoff/hodonin_roc.toml` on them (86 minutes, most of it in the
-DRC decks), and then the project's own checks (21 minutes): the floorplan
+final database and GDS (167 minutes in release 1.2, on 6 threads, with other
+work on the machine during routing), runs
+`signoff run signoff/hodonin_roc.toml` on them (97 minutes on 8 jobs, most of
+it in the DRC decks), and then the project's own checks (24 minutes): the floorplan
 check on the placed and on the final database with its fault cases, the scan
 shift on the stitched and on the final netlist, the four-state simulation,
 the clock trunk and clock slew check, the board-net slew check (which stands
@@ -185,6 +200,11 @@ scan-capture hold check runs last, after both sets of own checks.
 `make runs/eco1_layout.png` draws the area that the ECO changed. The ECO log is
 `build/eco1/signoff.log`, and a failure there fails the target. `eco/README.txt`
 describes the patches and the ECO's own make targets.
+
+In release 1.2 the whole target took 5 hours 14 minutes: the ECO stage and
+its fill took 34 minutes beside the frozen design's command run, and its own
+command run (96 minutes on 6 jobs) and own checks (17 minutes) ended 50
+minutes after the frozen design's.
 
 After a run, `make power-report POWER_REPORT_RUN="..."` regenerates
 `doc/power_figures.rst` from its output.
