@@ -47,8 +47,8 @@ pairs of whole reads at ``spi_sclk`` periods of 100 to 109 ns.
      - ``BENCH FAIL 40 errors`` in 70,933 ``clk`` cycles (``ID reads 0000`` after the cuts at 8 to 15 edges)
    * - patched RTL, every run of the bench (the command's ``bench`` at ``hodonin_roc_eco1``)
      - ``PASS bench 17 of 17 items passed``, the cut-frame run included
-   * - ECO netlist in gate simulation (the command's ``gatesim`` at ``hodonin_roc_eco1``: BIST and workload)
-     - ``PASS gatesim 24 of 24 items passed``
+   * - ECO netlist in gate simulation (the command's ``gatesim`` at ``hodonin_roc_eco1``: every run of the bench on ``files.synth`` and on the ECO's final netlist, from three random starts and from all ones)
+     - ``PASS gatesim 24 of 24 items passed``; ``final/test=resets,then=spi_cut_frames`` passes from seed1, seed2, seed3 and ones
 
 ``eco1-frozen-bench-fails`` was also run once on the patched RTL, where the
 cut-frame run passes; it failed there at its first step, as it must.

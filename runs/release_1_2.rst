@@ -81,8 +81,9 @@ The stage added 2 cells, removed 1, resized and moved none, and rerouted 8
 nets (9 by the command's count), for -19.65 um of wire; every slack, power,
 drop and density figure is within the last digit of the frozen design's.
 The cut-frame run fails on the frozen RTL (40 errors) and passes on the
-patched RTL and bench (17 of 17), BIST and the workload pass on the ECO
-netlist in gate simulation (24 of 24), the command proves the ECO netlist
+patched RTL and bench (17 of 17), every run of the bench, BIST, the
+workload and the cut-frame run included, passes on the ECO netlist in gate
+simulation (24 of 24), the command proves the ECO netlist
 equal to the resynthesized patched RTL, all eight scan chains shift through
 the ECO netlist (5,827 flops), and the pinout check reads the ECO database's
 pinout as the frozen one's. Details, the picture of the changed area and what

@@ -32,8 +32,8 @@ constraints and flow are unchanged and rebuild release 1.1's layout in the
 same run; the patch (`eco/`) adds 2 cells, removes 1, moves none and
 reroutes 9 nets, and level `hodonin_roc_eco1` is signed off as far as the
 frozen design, with the same two items open. The cut-frame run fails on the
-frozen RTL and passes on the patched RTL, and the ECO netlist passes BIST and
-the workload in gate simulation. Commits after 7e1ae3a change only records,
+frozen RTL and passes on the patched RTL and, in gate simulation, on the ECO
+netlist, with BIST, the workload and every other run of the bench. Commits after 7e1ae3a change only records,
 the README and the text of `signoff/pending`.
 
 **Release 1.1** closes four items of release 1.0 on the same outline, RTL and flow: the power,
