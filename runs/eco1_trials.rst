@@ -96,3 +96,25 @@ mutant 9 and control mutant 95 were caught at the release level only through
 the zeroed read that the ECO removes) and record (no row for the ECO level).
 DRC was not run on the ECO's GDS, and no command run at this level has been
 recorded.
+
+Before release 1.2
+------------------
+
+Two trials ran in scratch folders before release 1.2's run, on release 1.1's
+final database:
+
+* ``make signoff-eco1`` of commit cb71f40 with the command limited to
+  ``--only frozen,placement,equiv,goals``: the ECO stage gave the same 2
+  cells added, 1 removed and 8 nets rerouted, frozen 8 of 8, placement and
+  equiv passed, and goals stopped with an error because ``--only`` left out
+  the bench that measures three of its figures; every own check on the ECO
+  build then passed, and the ECO's scan-capture hold check passed after it.
+  ``make views`` (both layouts), ``eco1-frozen-bench-fails`` and the timing
+  tables were tried on the same folder afterwards and passed.
+* ``signoff run signoff/hodonin_roc_eco1.toml --only mutants`` on the patched
+  sources with the reads at ``spi_sclk`` periods of 100 to 109 ns: 25 of 30
+  caught (mutant 9 caught, with 15 errors in the cut-frame run), against 24
+  of 30 without those reads. A sweep of the frame start by 1 to 3 ns at the
+  100 ns period caught mutant 9 only where ``spi_sclk`` edges met ``clk``
+  edges, and not in the chained run, so it was not kept.
+

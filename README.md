@@ -9,7 +9,7 @@ output with a forwarded clock. Configuration and a March C- memory BIST are
 reached over SPI. The chip has 93 pads around a digital core with ten SRAM
 macros on a 3008 um die, and runs at 100 MHz.
 
-<img src="runs/layout.png" width="360" alt="hodonin-roc floorplan from the release 1.1 database: macros, logic cells, pad ring, keep-out and top straps">
+<img src="runs/layout.png" width="360" alt="hodonin-roc floorplan from the release 1.1 database, which release 1.2 rebuilt unchanged: macros, logic cells, pad ring, keep-out and top straps">
 
 ## Releases
 
