@@ -138,7 +138,8 @@ phase 0, and from then on the phase counts 0 to 7 without further reference to
 any frame bit. Until that first frame bit no time bin is written and no trigger
 is taken. A sample that arrives at phase K is stored as strip K of its port,
 whatever its own frame bit says. A port whose frame bit is high at a phase
-other than 0 sets its bit in ``STATUS.frame_error``.
+other than 0 sets its bit in ``STATUS.frame_error``. Frame bits that arrive
+before the first ``port0_frame`` bit are ignored.
 
 The eight samples of one pass of phases 0 to 7 form a time bin, and the bin is
 written to the latency buffer at the address given by its number. Time bins
@@ -151,7 +152,9 @@ frame bit after it.
 
 All of this is defined at the pads: a sample or frame bit belongs to the
 ``link_clk`` rising edge at which it is sampled, and so does the ``trigger``
-level.
+level. A bin is complete at the ``link_clk`` edge after its phase-7 sample, and
+a trigger enters the FIFO at the edge after the one that samples it. A link
+reset before that edge has the bin assembled again and drops the trigger.
 
 Trigger
 -------
@@ -171,7 +174,9 @@ enters the queue.
 A trigger is accepted when it reaches the queue, if one of the eight entries is
 free and no BIST is requested or running. Otherwise it is refused and counted
 in ``REFUSED``. An accepted trigger always produces exactly one event, unless a
-core reset or ``rst_n`` discards it. Events leave in trigger order, and each
+core reset or ``rst_n`` discards it. A trigger holds its entry from its
+acceptance until its pass two has read the last bin of its window, or until its
+summary is written if it keeps no strip. Events leave in trigger order, and each
 carries its trigger number.
 
 ``busy`` is high while any of the following holds:
@@ -192,10 +197,12 @@ Event format
 ------------
 
 An event is a sequence of 64-bit words: a header, a summary, the peak words and
-the sample words. Each word leaves as four 16-bit beats, bits 63:48 first, with
-``out_valid`` high in each beat. Words of one event follow each other without a
-gap while the derandomizer holds them. Between events, and while the
-derandomizer is empty, ``out_valid`` is low.
+the sample words. Each word leaves as four 16-bit beats in consecutive cycles,
+bits 63:48 first, with ``out_valid`` high in each beat. Words of one event
+follow each other without a gap while the derandomizer holds them. The next
+event's header can follow an event's last word in the next cycle, so a receiver
+splits events by their length. While the derandomizer is empty, ``out_valid``
+is low.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -275,7 +282,8 @@ bins have been written since the window's first bin. Such a window could be
 overwritten before its second pass ends, because a pass may wait up to 160 bins
 for the derandomizer. Every sample word of an event with neither flag holds the
 samples that arrived in its window. The samples of a flagged event are not
-defined. Each flagged event counts once in ``FLAGGED``.
+defined. When ``unwritten`` is set, ``overwrite`` is not defined. Each flagged
+event counts once in ``FLAGGED``.
 
 SPI
 ---
@@ -341,6 +349,8 @@ has no side effect the register is unchanged.
      - Value
    * - ``spi_sclk`` period
      - at least 100 ns
+   * - ``spi_sclk`` high, and low
+     - at least 50 ns each
    * - ``spi_cs_n`` high between frames
      - at least 50 ns
    * - ``spi_cs_n`` falling edge to first rising edge of ``spi_sclk``
@@ -569,9 +579,9 @@ Status
      - constant
      - reads 0
 
-``busy`` is 0 while ``rst_n`` is low and 1 from the cycle after its release
-until the buffer is ready. ``bist_pass`` reads 0 before the first BIST and
-while a BIST runs. The sticky bits are cleared only by ``CLEAR`` and ``rst_n``.
+``busy`` is 0 while ``rst_n`` is low and 1 from at most 4 cycles after its
+release until the buffer is ready. ``bist_pass`` reads 0 before the first BIST
+and while a BIST runs. The sticky bits are cleared only by ``CLEAR`` and ``rst_n``.
 ``frame_error`` and ``link_aligned`` come from the ``link_clk`` domain through
 two-stage synchronizers. The link side reports a misplaced frame bit during the
 eight cycles of the following bin, so its ``frame_error`` bit is set about one
@@ -683,7 +693,9 @@ During the test no bin is written, and triggers that reach the queue are
 refused and counted in ``REFUSED``. SPI reads and writes work as usual. The
 test overwrites the memories, so afterwards the latency buffer counts as
 unwritten, the derandomizer is empty, and ``busy`` stays high until
-``LATENCY + WINDOW + 2`` bins have been written again.
+``LATENCY + WINDOW + 2`` bins have been written again. Bins are written again
+from the cycle in which ``bist_active`` falls, so a bin completed in the last
+cycles of the test is written and counts towards the refill.
 
 Resets
 ------
@@ -716,9 +728,11 @@ While ``rst_n`` is low every output is low (``out_valid``, ``busy``,
 have no reset. During a core reset
 ``out_valid`` is low and ``busy`` high, and an event being sent is cut off. It
 is not resumed. During a link reset no bin is written and no trigger is taken.
-Triggers that were already in the queue complete with the samples written
-before the link reset. After either reset, and after ``rst_n``, the first
-trigger that reaches the queue and the first SPI frame are handled normally.
+The link side leaves reset two ``link_clk`` cycles after the 16-cycle request
+ends and takes the phase from the next ``port0_frame`` bit. Triggers that were
+already in the queue complete with the samples written before the link reset.
+After either reset, and after ``rst_n``, the first trigger that reaches the
+queue and the first SPI frame are handled normally.
 
 Requests that meet
 ------------------

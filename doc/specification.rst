@@ -331,9 +331,10 @@ Busy and refused triggers
 -------------------------
 
 A trigger is refused only when the queue is full or a BIST is requested. Up to
-five triggers can be on their way from the pad to the queue: the edge needs at
-most 7 cycles to reach the queue and the queue's count at most 3 more to show
-on the ``busy`` pin, and rising edges are at least two cycles apart. ``busy``
+five triggers can be on their way from the pad to the queue: while ``link_clk``
+runs, the edge needs at most 7 cycles to reach the queue and the queue's count
+at most 3 more to show on the ``busy`` pin, and rising edges are at least two
+cycles apart. ``busy``
 therefore rises when the queue holds three triggers, so the five in flight
 still find entries. The other terms of ``busy`` (a derandomizer more than 670
 words full, which is 1024 less two largest events, a buffer not yet refilled
