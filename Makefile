@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/pinout.mk
 -include flow/power_report.mk
 -include flow/eco1.mk
+-include flow/eco2.mk
 -include eco/eco.mk
 
 # function: lock, design description and every bench run on the RTL
@@ -51,9 +52,14 @@ runs/layout.png: build/backend/final.gds scripts/layout_picture.py
 	klayout -zz -rd infile=build/backend/final.def -rd outfile=$@ -r scripts/layout_picture.py
 
 # picture of the area that ECO 1 changed, from the ECO's final DEF and the stage's log
-runs/eco1_layout.png: $(ECO1_BACKEND)/final.gds scripts/eco1_picture.py
-	klayout -zz -rd eco_def=$(ECO1_BACKEND)/final.def -rd frozen_def=build/backend/final.def \
-		-rd log=$(ECO1_BACKEND)/logs/eco1.log -rd outfile=$@ -r scripts/eco1_picture.py 2>&1 | grep '^eco1_picture'
+runs/eco1_layout.png: $(ECO1_BACKEND)/final.gds scripts/eco_picture.py
+	klayout -zz -rd eco=eco1 -rd eco_def=$(ECO1_BACKEND)/final.def -rd frozen_def=build/backend/final.def \
+		-rd log=$(ECO1_BACKEND)/logs/eco1.log -rd outfile=$@ -r scripts/eco_picture.py 2>&1 | grep '^eco_picture'
+
+# the same for ECO 2, against release 1.2's DEF
+runs/eco2_layout.png: $(ECO2_BACKEND)/final.gds scripts/eco_picture.py
+	klayout -zz -rd eco=eco2 -rd eco_def=$(ECO2_BACKEND)/final.def -rd frozen_def=$(ECO1_BACKEND)/final.def \
+		-rd log=$(ECO2_BACKEND)/logs/eco2.log -rd outfile=$@ -r scripts/eco_picture.py 2>&1 | grep '^eco_picture'
 
 # scan capture: hold between the former clock domains, all on clk, at each corner
 capture-timing: build/backend/final.odb
@@ -63,19 +69,31 @@ capture-timing: build/backend/final.odb
 
 # whole sign-off from a clean checkout: the command on the final database and GDS, then the project's own checks
 # and the hand-off views; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# ECO 1 starts on the same database in the background, and its log is shown if it fails.
-# The own checks run whatever the command's verdict, and either failure fails the target.
-signoff: backend-finish
-	@mkdir -p $(ECO1_BUILD)
-	$(MAKE) --no-print-directory signoff-eco1 > $(ECO1_BUILD)/signoff.log 2>&1 & eco1=$$!; \
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+# ECO 1's stage starts as soon as the finish step has written the final database, while the frozen layout is
+# streamed and filled, and ECO 2 then starts from ECO 1's database in the background, with its own command
+# and checks; its log is shown if it fails. ECO 1's layout is streamed too, and make signoff-eco1 runs the
+# command on it. The own checks run whatever the command's verdict, and either failure fails the target.
+signoff:
+	@mkdir -p $(BACKEND_BUILD)/logs $(ECO1_BUILD) $(ECO2_BUILD)
+	$(MAKE) --no-print-directory eco1-design
+	touch $(BACKEND_BUILD)/logs/signoff.start; \
+	$(MAKE) --no-print-directory backend-finish & gds=$$!; \
+	while kill -0 $$gds 2> /dev/null && ! [ $(BACKEND_BUILD)/logs/stream.log -nt $(BACKEND_BUILD)/logs/signoff.start ]; do \
+		sleep 30; done; \
+	if ! kill -0 $$gds 2> /dev/null; then wait $$gds || exit 1; fi; \
+	$(MAKE) --no-print-directory FROZEN_ODB=$(BACKEND_BUILD)/final.odb eco1-route || { wait $$gds; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-eco2 > $(ECO2_BUILD)/signoff.log 2>&1 & eco2=$$!; \
+	wait $$gds || { wait $$eco2; exit 1; }; \
+	$(MAKE) --no-print-directory FROZEN_ODB=$(BACKEND_BUILD)/final.odb eco1-finish > $(ECO1_BUILD)/finish.log 2>&1 & eco1=$$!; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault \
 		backend-floorplan-check backend-scan-shift backend-clock-check backend-clock-check-fault \
 		backend-board-check backend-board-check-fault \
 		power-ir power-em power-em-fault power-io power-io-fault capture-timing pinout-check pinout-fault \
-		views views-check views-check-fault VIEWS_ECO1=0 || status=1; \
-	wait $$eco1 || { status=1; tail -60 $(ECO1_BUILD)/signoff.log; }; \
-	$(MAKE) --no-print-directory eco1-capture-timing || status=1; \
+		views views-check views-check-fault VIEWS_ECO=0 || status=1; \
+	wait $$eco1 || { status=1; tail -30 $(ECO1_BUILD)/finish.log; }; \
+	wait $$eco2 || { status=1; tail -60 $(ECO2_BUILD)/signoff.log; }; \
+	$(MAKE) --no-print-directory eco2-capture-timing || status=1; \
 	exit $$status
 
 # ECO 1 on the final database: patched sources, the ECO stage, the command with its own output, and the
@@ -84,7 +102,7 @@ signoff: backend-finish
 # ECO1_BUILD stays at its default here.
 ECO1_SIGNOFF_CONFIG = signoff/hodonin_roc_eco1.toml
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-ECO1_OWN = -o $(ECO1_BACKEND)/final.gds VIEWS_ECO1=0 BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
+ECO1_OWN = -o $(ECO1_BACKEND)/final.gds VIEWS_ECO=0 BACKEND_BUILD=$(ECO1_BACKEND) FLOW_BUILD=$(ECO1_FLOW) \
 	FROZEN_ODB=$(BACKEND_BUILD)/final.odb SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
 	POWER_BUILD=$(ECO1_BUILD)/power POWER_ODB=$(ECO1_BACKEND)/final.odb \
 	VIEWS_BUILD=$(ECO1_BUILD)/views
@@ -101,17 +119,24 @@ signoff-eco1:
 		eco1-timing-frozen eco1-timing || status=1; \
 	exit $$status
 
-# make views builds the ECO layout's views as well, in build/eco1/views. make signoff builds each set in its
-# own branch, with VIEWS_ECO1=0.
-VIEWS_ECO1 ?= 1
-ifeq ($(VIEWS_ECO1),1)
-views: eco1-views
+# make views builds the views of the ECO 2 layout as well, in build/eco2/views. make signoff builds each
+# set in its own branch, with VIEWS_ECO=0.
+VIEWS_ECO ?= 1
+ifeq ($(VIEWS_ECO),1)
+views: eco2-views
 endif
 
 eco1-views:
 	$(MAKE) --no-print-directory eco1-design
 	$(MAKE) --no-print-directory FROZEN_ODB=$(BACKEND_BUILD)/final.odb eco1-finish
 	$(MAKE) --no-print-directory $(ECO1_OWN) views
+
+eco2-views:
+	$(MAKE) --no-print-directory eco1-design
+	$(MAKE) --no-print-directory FROZEN_ODB=$(BACKEND_BUILD)/final.odb eco1-route
+	$(MAKE) --no-print-directory eco2-design
+	$(MAKE) --no-print-directory eco2-finish
+	$(MAKE) --no-print-directory $(ECO2_OWN) views
 
 # scan capture timing of the ECO database
 # capture_timing.tcl extracts into build/reports/capture whatever the database, so this runs after the
@@ -148,3 +173,35 @@ eco1-pinout-fault: eco1-pinout-check
 		> $(ECO1_BACKEND)/reports/pinout_swapped.diff
 	grep -q '^> .*busy' $(ECO1_BACKEND)/reports/pinout_swapped.diff
 	grep -c '^[<>]' $(ECO1_BACKEND)/reports/pinout_swapped.diff
+
+# ECO 2 on release 1.2's database: patched sources, the ECO stage, the paths through the patch, the command
+# with its own output, and the own checks pointed at the ECO build
+ECO2_SIGNOFF_CONFIG = signoff/hodonin_roc_eco2.toml
+ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO2_OWN = -o $(ECO2_BACKEND)/final.gds VIEWS_ECO=0 BACKEND_BUILD=$(ECO2_BACKEND) FLOW_BUILD=$(ECO2_FLOW) \
+	SIGNOFF_CONFIG=$(ECO2_SIGNOFF_CONFIG) POWER_BUILD=$(ECO2_BUILD)/power POWER_ODB=$(ECO2_BACKEND)/final.odb \
+	VIEWS_BUILD=$(ECO2_BUILD)/views
+# the pinout comparison and capture timing of ECO 1, pointed at ECO 2 and its start
+ECO2_AS_ECO1 = ECO1_BACKEND=$(ECO2_BACKEND) FROZEN_ODB=$(ECO2_START)
+
+.PHONY: signoff-eco2 eco2-views eco2-capture-timing
+
+signoff-eco2:
+	$(MAKE) --no-print-directory eco2-design
+	$(MAKE) --no-print-directory eco2-finish
+	status=0; $(MAKE) --no-print-directory eco2-patch-paths || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -D eco=$(ECO2_BUILD) -D start=$(ECO1_BACKEND) -j 8 $(ECO2_SIGNOFF_ARGS) \
+		--out $(ECO2_SIGNOFF_OUT)/hodonin_roc_eco2 || status=1; \
+	$(MAKE) -k $(ECO2_OWN) backend-floorplan-check backend-scan-shift backend-clock-check \
+		backend-board-check backend-board-check-fault power-ir power-em power-em-fault power-io power-io-fault \
+		views views-check views-check-fault || status=1; \
+	$(MAKE) -k --no-print-directory -o $(ECO2_BACKEND)/final.odb $(ECO2_AS_ECO1) eco1-pinout-check eco1-pinout-fault \
+		|| status=1; \
+	$(MAKE) -k --no-print-directory eco2-released-bench-fails link-reset-check link-reset-released-fails || status=1; \
+	$(MAKE) --no-print-directory -o $(ECO2_BACKEND)/final.odb eco2-timing-start eco2-timing || status=1; \
+	exit $$status
+
+# capture_timing.tcl extracts into build/reports/capture whatever the database, so this runs after the
+# frozen design's own checks
+eco2-capture-timing:
+	$(MAKE) --no-print-directory -o $(ECO2_BACKEND)/final.odb $(ECO2_AS_ECO1) eco1-capture-timing

@@ -148,13 +148,18 @@ and wraps at 1024. The first bin after ``rst_n`` is bin 0. Only ``rst_n``
 clears the count. A link reset leaves it where it stopped, so bins that were
 written before the link reset stay at their addresses, and the bin that was
 being assembled when the link reset came is assembled again from the first
-frame bit after it.
+frame bit after it, unless its phase-7 sample had been taken (see below).
 
 All of this is defined at the pads: a sample or frame bit belongs to the
 ``link_clk`` rising edge at which it is sampled, and so does the ``trigger``
 level. A bin is complete at the ``link_clk`` edge after its phase-7 sample, and
 a trigger enters the FIFO at the edge after the one that samples it. A link
-reset before that edge has the bin assembled again and drops the trigger.
+reset before the edge that takes the phase-7 sample has the bin assembled again,
+and one before the trigger enters the FIFO drops the trigger. A link reset
+after that edge, or up to 4 ``clk`` cycles after the bin is complete, leaves the
+bin unwritten, and the count moves past it (changed by ECO 2). Such a bin lies
+outside the window of every queued trigger, and a later window that holds it
+starts before the link reset and carries ``unwritten``.
 
 Trigger
 -------
@@ -695,7 +700,9 @@ test overwrites the memories, so afterwards the latency buffer counts as
 unwritten, the derandomizer is empty, and ``busy`` stays high until
 ``LATENCY + WINDOW + 2`` bins have been written again. Bins are written again
 from the cycle in which ``bist_active`` falls, so a bin completed in the last
-cycles of the test is written and counts towards the refill.
+cycles of the test is written and counts towards the refill. A trigger that
+the queue accepts in that cycle finds no bin written, so its event carries
+``unwritten`` (changed by ECO 2).
 
 Resets
 ------
@@ -754,6 +761,12 @@ Requests that meet
    * - trigger at a rising or falling edge of ``busy``
      - accepted if a queue entry is free and no BIST is requested, whatever
        ``busy`` shows
+   * - trigger that reaches the queue in the cycle in which a BIST ends
+     - accepted if a queue entry is free, with ``unwritten`` set (changed by
+       ECO 2)
+   * - link reset up to 4 ``clk`` cycles after a bin is complete
+     - the bin is not written and its number is skipped; queued windows keep
+       their samples (changed by ECO 2)
    * - read and write of one derandomizer word
      - never in one cycle; a word is written again only after the cycle in
        which it was read

@@ -144,7 +144,9 @@ request of 16 ``clk`` cycles from the register file.
 A reset of one domain reaches the far end of every crossing that it touches.
 The link reset is asserted asynchronously in the link domain, so it acts even
 while ``link_clk`` is stopped, and the core side of the trigger FIFO and of the
-word-ready toggle is held in reset for the same 16 cycles. Both ends of each
+word-ready toggle is held in reset for the same 16 cycles. The request asserts
+that side asynchronously too, in its own cycle, so no core register captures
+link state that the link reset has cleared (changed by ECO 2). Both ends of each
 crossing start from zero, and the link side leaves reset through its own
 synchronizer after the core side has. A core reset does not touch the link
 domain. During it the FIFO read pointer steps after the synchronized write
@@ -159,7 +161,12 @@ flip-flop's reset propagate and every handshake settle. The two register
 resets last 16 cycles, which covers a two-stage synchronizer at either clock
 with a 60% frequency offset. The time-bin count keeps running through a link
 reset, because pending triggers still point into the buffer and must find their
-bins unchanged.
+bins unchanged. Its load register is reset with it, by ``rst_n`` alone, so a
+link reset never clears the count's enable between two edges and the ten bits
+advance together (changed by ECO 2). A bin whose phase-7 sample has been taken
+or that is on its way to the buffer when a link reset comes is not written,
+and its number is skipped. It lies outside every queued window, because a
+window ends at least two bins before its trigger's stamp.
 
 Units and pipeline
 ------------------
@@ -404,8 +411,10 @@ The kit allows no access in the cycle before or after a change of a macro's
 #. ``*_BIST_EN`` rises, one idle cycle follows, and the groups are tested in
    turn.
 #. One idle cycle, ``*_BIST_EN`` falls, one idle cycle.
-#. The derandomizer pointers are cleared, the written-bin count is set to
-   zero, and functional access resumes.
+#. The derandomizer pointers are cleared and functional access resumes. The
+   written-bin count is held at zero from the start of the test, so a trigger
+   accepted in the cycle in which it ends is flagged ``unwritten`` (changed by
+   ECO 2).
 
 Each memory wrapper asserts the one-cycle rule in simulation. Each macro's
 ``*_BIST_CLK`` is joined to the net of its functional clock pin, because the

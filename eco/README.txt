@@ -45,3 +45,42 @@ eco1-frozen-bench   released RTL under the patched bench, spi_cut_frames only (f
 eco1-frozen-bench-fails  the same as a check: passes only if that run fails with reads of 0
 eco1-equiv          next-state comparison of spi_slave
 eco1-synth          flow synthesis of both and eco/cone_diff.py
+
+ECO 2: RTL side
+
+Function
+Three registers change on top of ECO 1 (eco/eco2_rtl.patch):
+- u_readout_core.u_write_capture.written_depth is held at 0 while bist_active
+  is high, so a trigger that the queue accepts in the cycle in which a BIST
+  ends finds no bin written and is flagged unwritten. The released count kept
+  its value from before the test until the edge after bist_finished.
+- u_clock_reset.u_link_crossing_reset takes link_source_n, the link side's
+  reset source, as its asynchronous reset, so the core side of the link
+  crossings is held in reset from the cycle of the link reset request. The
+  released synchronizer took the request through its two stages, and for two
+  clk edges the core captured held words and bin that the link reset had
+  already cleared (a write of zeros at address 0).
+- u_link_frontend.u_timebin_counter.hold_load is reset with the bin count
+  (rst_link_count_n) instead of by the link reset, so the ten count bits never
+  see their enable cleared between two edges.
+
+Gate-level change for the layout
+scripts/eco_cones.py --rectify on the frozen and the patched synthesis: the
+three reset pins move to existing nets (link_source_n and rst_link_count_n),
+and the ten next-state cones of written_depth take one or2 and one nor2 of
+u_mbist.bist_finished and u_mbist.bist_active on the eleven pins that read
+bist_finished or its complement. Random simulation of every endpoint that the
+change reaches shows the patched responses at written_depth and no other
+change; equivalence of the final netlist is left to the command.
+
+Bench
+eco/eco2_tb.patch and the runs bist_end_triggers and link_reset_bin0 (chained
+behind bist and resets). make eco2-released-bench-fails runs them on release
+1.2's RTL (rtl plus ECO 1) and passes only if both fail.
+
+Link reset check
+make link-reset-check runs scripts/check_link_reset.py on the patched RTL:
+every register that samples state which the link reset clears is held in
+that reset from the same cycle, is a single flop, or is listed with its
+reason. make link-reset-released-fails passes only if release 1.2's RTL fails
+it on the bin count and the write capture.

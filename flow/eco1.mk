@@ -10,6 +10,18 @@ ECO1_PYTHON ?= $(PYTHON_EXE)
 ECO1_RELEASE ?= _27290_
 
 ECO1_FLOW = $(ECO1_BUILD)/flow
+
+# design description in which each changed file replaces the file of the same name
+define eco_design_json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, os, sys; \
+		design = json.load(open(sys.argv[1])); changed = {os.path.basename(p): os.path.abspath(p) for p in sys.argv[2:]}; \
+		unknown = set(changed) - {os.path.basename(p) for p in design["files"]}; \
+		sys.exit("not in the design: " + " ".join(sorted(unknown))) if unknown else None; \
+		design["files"] = [changed.get(os.path.basename(p), p) for p in design["files"]]; \
+		print(json.dumps(design, indent=2))' $(FLOW_DESIGN) $(1) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
 ECO1_BACKEND = $(ECO1_BUILD)/backend
 ECO1_OPENROAD = FLOW_BUILD=$(ECO1_FLOW) BACKEND_BUILD=$(ECO1_BACKEND) FROZEN_ODB=$(abspath $(FROZEN_ODB)) \
 	openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit
@@ -27,14 +39,7 @@ ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO1_FLOW)))
 
 # design description of the changed RTL, in which each file of ECO1_RTL replaces the file of the same name
 $(ECO1_BUILD)/design.json: $(FLOW_DESIGN) $(ECO1_RTL) FORCE
-	@mkdir -p $(@D)
-	@python3 -c 'import json, os, sys; \
-		design = json.load(open(sys.argv[1])); changed = {os.path.basename(p): os.path.abspath(p) for p in sys.argv[2:]}; \
-		unknown = set(changed) - {os.path.basename(p) for p in design["files"]}; \
-		sys.exit("not in the design: " + " ".join(sorted(unknown))) if unknown else None; \
-		design["files"] = [changed.get(os.path.basename(p), p) for p in design["files"]]; \
-		print(json.dumps(design, indent=2))' $(FLOW_DESIGN) $(ECO1_RTL) > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	$(call eco_design_json,$(ECO1_RTL))
 
 # synthesis of the changed RTL with the flow's own settings
 $(ECO1_FLOW)/synth.v: $(ECO1_BUILD)/design.json FORCE
@@ -49,10 +54,10 @@ endif
 eco1-layout-synth: $(ECO1_SYNTH)
 
 # changed cones, from the frozen database's cells and both synthesis netlists
-$(ECO1_BACKEND)/patch.tcl: $(FROZEN_ODB) $(FROZEN_SYNTH) $(ECO1_SYNTH) $(ECO1_FLOW)/kit.tcl flow/eco1_inventory.tcl \
-		scripts/eco1_cones.py
-	$(call eco1_run,flow/eco1_inventory.tcl,,inventory)
-	$(ECO1_PYTHON) scripts/eco1_cones.py --frozen $(FROZEN_SYNTH) --synth $(ECO1_SYNTH) \
+$(ECO1_BACKEND)/patch.tcl: $(FROZEN_ODB) $(FROZEN_SYNTH) $(ECO1_SYNTH) $(ECO1_FLOW)/kit.tcl flow/eco_inventory.tcl \
+		scripts/eco_cones.py
+	$(call eco1_run,flow/eco_inventory.tcl,,inventory)
+	$(ECO1_PYTHON) scripts/eco_cones.py --frozen $(FROZEN_SYNTH) --synth $(ECO1_SYNTH) \
 		--inventory $(ECO1_BACKEND)/inventory.txt --liberty $$(sed -n 's/^set kit(SLOW_LIB_FILES) \[list \(.*\)\]$$/\1/p' \
 		$(ECO1_FLOW)/kit.tcl) --patch $@.new --report $(ECO1_BACKEND)/reports/cones.txt
 	mv $@.new $@
@@ -68,8 +73,8 @@ $(ECO1_BUILD)/frozen_layout/final.slow.spef: $(FROZEN_ODB) $(ECO1_FLOW)/kit.tcl
 		flow/final_parasitics.tcl > $(@D)/logs/final_parasitics.log 2>&1 || { tail -30 $(@D)/logs/final_parasitics.log; exit 1; }
 
 # patch, placement, repair, incremental route and filler cells on the frozen database
-$(ECO1_BACKEND)/final.odb: $(ECO1_BACKEND)/patch.tcl $(ECO1_BUILD)/frozen_layout/final.slow.spef flow/eco1.tcl $(BACKEND_COMMON)
-	$(call eco1_run,flow/eco1.tcl,FROZEN_SPEF=$(abspath $(ECO1_BUILD)/frozen_layout)/final ECO1_RELEASE='$(ECO1_RELEASE)',eco1)
+$(ECO1_BACKEND)/final.odb: $(ECO1_BACKEND)/patch.tcl $(ECO1_BUILD)/frozen_layout/final.slow.spef flow/eco_patch.tcl $(BACKEND_COMMON)
+	$(call eco1_run,flow/eco_patch.tcl,ECO_NAME=eco1 FROZEN_SPEF=$(abspath $(ECO1_BUILD)/frozen_layout)/final ECO_RELEASE='$(ECO1_RELEASE)',eco1)
 	@grep -E '^(eco1|open|cells|nets|wire)' $(ECO1_BACKEND)/logs/eco1.log
 
 eco1-route: $(ECO1_BACKEND)/final.odb

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir backend.tcl]
 
+# ECO_NAME prefixes the log lines, reports, and new cells and nets
+set eco $::env(ECO_NAME)
 read_db $::env(FROZEN_ODB)
 set ::clock_tree_built 1
 read_timing func
@@ -13,7 +15,7 @@ set step_start $stage_start
 
 proc step_time {name} {
   set now [clock seconds]
-  puts "eco1 step $name: [expr {$now - $::step_start}] s"
+  puts "$::eco step $name: [expr {$now - $::step_start}] s"
   set ::step_start $now
 }
 
@@ -21,7 +23,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(FROZEN_SPEF).$corner.spef
 }
 est::set_parasitics_src placement
-report_stage_timing eco1_before
+report_stage_timing ${eco}_before
 report_wire_length -net * -detailed_route -summary
 step_time read
 
@@ -43,7 +45,7 @@ source $backend(build)/patch.tcl
 set touched [dict create]
 
 proc patch_net {reference} {
-  global block touched
+  global block touched eco
   lassign $reference kind name pin
   switch $kind {
     new {
@@ -60,16 +62,16 @@ proc patch_net {reference} {
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block eco1_net_[string map {/ _ . _} $name]_$pin]
+        set net [odb::dbNet_create $block ${eco}_net_[string map {/ _ . _} $name]_$pin]
         $iterm connect $net
       }
     }
     const {
       set master [dict get {0 sg13g2_tielo 1 sg13g2_tiehi} $name]
-      set inst [$block findInst eco1_tie$name]
+      set inst [$block findInst ${eco}_tie$name]
       if {$inst eq "NULL"} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco1_tie$name]
-        set net [odb::dbNet_create $block eco1_net_tie$name]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${eco}_tie$name]
+        set net [odb::dbNet_create $block ${eco}_net_tie$name]
         [$inst findITerm [dict get {0 L_LO 1 L_HI} $name]] connect $net
       }
       set net [[$inst findITerm [dict get {0 L_LO 1 L_HI} $name]] getNet]
@@ -100,7 +102,7 @@ foreach endpoint $eco_endpoints {
   dict set touched [[$iterm getNet] getName] 1
 }
 foreach inst [$block getInsts] {
-  if {[string match eco1_tie* [$inst getName]]} {
+  if {[string match ${eco}_tie* [$inst getName]]} {
     lappend added $inst
   }
 }
@@ -163,7 +165,7 @@ while {[llength $queue]} {
   odb::dbNet_destroy $net
 }
 foreach line $removed {
-  puts "eco1 removed: $line"
+  puts "$eco removed: $line"
 }
 step_time patch
 
@@ -201,7 +203,7 @@ foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "[$inst getName] connects to no placed cell"
   }
-  puts "eco1 start [$inst getName] at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]"
+  puts "$eco start [$inst getName] at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]"
 }
 global_connect
 detailed_placement
@@ -211,13 +213,31 @@ step_time placement
 # repair of the new paths
 # Repair runs only where a path through the patch misses its margin, because it would otherwise also
 # work on frozen paths that sign-off has passed.
+# Paths through the new cells and into the rewired pins count, so a patch that only moves pins is
+# judged too.
 set new_pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]]]
+set endpoint_pins [lmap endpoint $eco_endpoints {
+  lassign $endpoint name mterm
+  sta::find_pin $name/$mterm
+}]
+if {"NULL" in $endpoint_pins || [llength $endpoint_pins] != [llength $eco_endpoints]} {
+  error "the timer does not find every rewired pin"
+}
+set patch_paths {}
+if {[llength $added]} {
+  lappend patch_paths -through $new_pins
+}
+lappend patch_paths -to $endpoint_pins
 set missed {}
 foreach check {max min} {
   set margin [dict get [list max $backend(eco_setup_margin) min $backend(eco_hold_margin)] $check]
-  foreach path [find_timing_paths -through $new_pins -path_delay $check -sort_by_slack -group_path_count 3] {
+  set paths {}
+  foreach {option pins} $patch_paths {
+    lappend paths {*}[find_timing_paths $option $pins -path_delay $check -sort_by_slack -group_path_count 3]
+  }
+  foreach path $paths {
     set slack [get_property $path slack]
-    puts [format "eco1 new path %s slack %.3f ns to %s" [dict get {max setup min hold} $check] $slack \
+    puts [format "$eco new path %s slack %.3f ns to %s" [dict get {max setup min hold} $check] $slack \
       [get_full_name [get_property $path endpoint]]]
     if {$slack < $margin && $check ni $missed} {
       lappend missed $check
@@ -259,14 +279,14 @@ step_time repair
 
 # incremental route
 # The wires of every net whose pins changed are removed, and the router rebuilds them from new guides.
-# ECO1_RELEASE names more nets to route with them, for a held wire that blocks a new pin.
-foreach name [expr {[info exists ::env(ECO1_RELEASE)] ? $::env(ECO1_RELEASE) : {}}] {
+# ECO_RELEASE names more nets to route with them, for a held wire that blocks a new pin.
+foreach name [expr {[info exists ::env(ECO_RELEASE)] ? $::env(ECO_RELEASE) : {}}] {
   dict set touched $name 1
 }
 report_wire_length -net [lmap name [dict keys $touched] {
   set net [$block findNet $name]
   expr {$net ne "NULL" && [$net getWire] ne "NULL" ? $name : [continue]}
-}] -detailed_route -file $backend(reports)/eco1_wire_before.csv
+}] -detailed_route -file $backend(reports)/${eco}_wire_before.csv
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -276,10 +296,10 @@ foreach name [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco1 rerouted: $name"
+  puts "$eco rerouted: $name"
   incr rerouted
 }
-global_route -end_incremental -congestion_report_file $backend(reports)/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $backend(reports)/${eco}_congestion.rpt
 step_time global_route
 
 # held wiring
@@ -345,14 +365,14 @@ proc release_net {net} {
 }
 
 proc route_patch {} {
-  global block backend touched held_guides
+  global block backend touched held_guides eco
   set start [clock seconds]
   foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
       hold_net $net
     }
   }
-  puts "eco1 held [dict size $held_guides] nets in [expr {[clock seconds] - $start}] s"
+  puts "$eco held [dict size $held_guides] nets in [expr {[clock seconds] - $start}] s"
 
   # With the frozen access points left in the database, the router crashed while writing its own
   # back (signal 11 in dbITerm::setAccessPoint). It computes them again, so they are removed first.
@@ -360,8 +380,8 @@ proc route_patch {} {
     odb::dbAccessPoint_destroy $point
   }
 
-  set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 64}]
-  set report $backend(reports)/eco1_drc.rpt
+  set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+  set report $backend(reports)/${eco}_drc.rpt
   file delete $report
   detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   set neighbours {}
@@ -380,12 +400,12 @@ proc route_patch {} {
   foreach name [dict keys $held_guides] {
     release_net [$block findNet $name]
   }
-  puts "eco1 router markers $markers"
+  puts "$eco router markers $markers"
 
   # A held wire that a new pin cannot avoid leaves a marker that the router cannot clear. Such a net
   # must join the patch from the start, because its frozen guides failed in a second route (DRT-0218).
   if {[llength $neighbours]} {
-    error "router markers on held nets, to be routed with the patch by ECO1_RELEASE: $neighbours"
+    error "router markers on held nets, to be routed with the patch by ECO_RELEASE: $neighbours"
   }
 }
 
@@ -413,7 +433,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   }
   route_patch
 }
-check_antennas -report_file $backend(reports)/eco1_antennas.txt
+check_antennas -report_file $backend(reports)/${eco}_antennas.txt
 keep_sram_repeaters 1
 step_time antennas
 
@@ -423,11 +443,24 @@ check_placement -verbose
 global_connect
 step_time fill
 
-puts "eco1 cells added [llength $added], removed [llength $removed]"
-puts "eco1 nets rerouted $rerouted"
+puts "$eco cells added [llength $added], removed [llength $removed]"
+puts "$eco nets rerouted $rerouted"
 report_wire_length -net * -detailed_route -summary
 report_wire_length -net [lmap name [dict keys $touched] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}] \
-  -detailed_route -file $backend(reports)/eco1_wire_after.csv
+  -detailed_route -file $backend(reports)/${eco}_wire_after.csv
+set stream [open $backend(build)/patch_pins.txt w]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      puts $stream "through [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name mterm
+  puts $stream "to $name/$mterm"
+}
+close $stream
 write_db $backend(build)/final.odb
 write_def $backend(build)/final.def
 write_verilog $backend(build)/final.v
@@ -435,6 +468,6 @@ write_verilog -include_pwr_gnd $backend(build)/final_power.v
 
 # Extraction drops the router's patches from the database in memory, so it follows the write.
 extract_corners $backend(build) final
-report_stage_timing eco1
+report_stage_timing $eco
 step_time extraction
-puts "eco1 runtime: [expr {[clock seconds] - $stage_start}] s"
+puts "$eco runtime: [expr {[clock seconds] - $stage_start}] s"

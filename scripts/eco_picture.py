@@ -1,7 +1,8 @@
 # Picture of the area that a functional ECO changed, drawn with KLayout from the ECO's final DEF.
-#   klayout -zz -rd eco_def=ECO.def -rd frozen_def=FROZEN.def -rd log=eco1.log -rd outfile=PNG -r scripts/eco1_picture.py
+#   klayout -zz -rd eco=eco1 -rd eco_def=ECO.def -rd frozen_def=FROZEN.def -rd log=eco1.log -rd outfile=PNG \
+#     -r scripts/eco_picture.py
 # The log of the ECO stage names the cells that it added ("eco1 added:" or the eco1_ prefix), the cells that
-# it removed ("eco1 removed:") and the nets that it routed again ("eco1 rerouted:"). The window is the box of
+# it removed ("eco1 removed:") and the nets that it routed again ("eco1 rerouted:"), for ECO 1. The window is the box of
 # the added and removed cells with a margin, made square; longer wires are cut at its edge. Drawn: every cell outline in the window, the added cells,
 # the outlines of the removed cells taken from the frozen DEF, the rerouted nets' wires by layer, and the
 # other nets' wires in grey. Fill and filler cells are left out.
@@ -10,9 +11,9 @@ import re
 import sys
 import pya
 
-for name in ["eco_def", "frozen_def", "log", "outfile"]:
+for name in ["eco", "eco_def", "frozen_def", "log", "outfile"]:
     if name not in globals():
-        sys.exit("eco1_picture: -rd %s is missing" % name)
+        sys.exit("eco_picture: -rd %s is missing" % name)
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -25,11 +26,11 @@ removed = []
 added = []
 with open(log) as handle:
     for line in handle:
-        match = re.match(r"eco1 (rerouted|removed|added): (\S+)", line)
+        match = re.match(eco + r" (rerouted|removed|added): (\S+)", line)
         if match:
             {"rerouted": rerouted, "removed": removed, "added": added}[match.group(1)].append(match.group(2))
 if not rerouted:
-    sys.exit("eco1_picture: no 'eco1 rerouted:' line in %s" % log)
+    sys.exit("eco_picture: no '%s rerouted:' line in %s" % (eco, log))
 
 # outlines of the removed cells in the frozen DEF: component lines only, so the file is read as text
 def component_boxes(def_file, names):
@@ -74,7 +75,7 @@ dbu = source.dbu
 def master_box(master, x, y):
     cell = source.cell(master)
     if cell is None:
-        sys.exit("eco1_picture: master %s of a removed cell is not in the libraries" % master)
+        sys.exit("eco_picture: master %s of a removed cell is not in the libraries" % master)
     box = cell.bbox()
     return pya.Box(x, y, x + box.width(), y + box.height())
 
@@ -87,13 +88,13 @@ with open(frozen_def) as handle:
             def_units = int(match.group(1))
             break
 if def_units is None:
-    sys.exit("eco1_picture: no UNITS line in %s" % frozen_def)
+    sys.exit("eco_picture: no UNITS line in %s" % frozen_def)
 
 removed_boxes = []
 frozen_components = component_boxes(frozen_def, removed)
 for name in removed:
     if name not in frozen_components:
-        sys.exit("eco1_picture: removed cell %s is not in %s" % (name, frozen_def))
+        sys.exit("eco_picture: removed cell %s is not in %s" % (name, frozen_def))
     master, x, y = frozen_components[name]
     removed_boxes.append((name, master_box(master, round(x / def_units / dbu), round(y / def_units / dbu))))
 
@@ -129,12 +130,12 @@ added_boxes = []
 for instance in top.each_inst():
     inst_name = instance.property("name")
     inst_name = None if inst_name is None else str(inst_name)
-    if inst_name is not None and (inst_name in added or inst_name.startswith("eco1_")):
+    if inst_name is not None and (inst_name in added or inst_name.startswith(eco + "_")):
         added_boxes.append((inst_name, instance.bbox()))
 if extent.empty():
-    sys.exit("eco1_picture: the rerouted nets have no wire in %s" % eco_def)
+    sys.exit("eco_picture: the rerouted nets have no wire in %s" % eco_def)
 if not added_boxes and not removed_boxes:
-    sys.exit("eco1_picture: no added or removed cell found")
+    sys.exit("eco_picture: no added or removed cell found")
 
 # a square window around the added and removed cells; longer rerouted wires are cut at its edge
 window = pya.Box()
@@ -188,13 +189,13 @@ for base, indexes in routing_layers.items():
             picture_top.shapes(layer_of[target]).insert(shape.bbox() & window)
 
 missing = [net for net in rerouted if net not in counts]
-print("eco1_picture: window %.1f x %.1f um at (%.1f, %.1f), %d added and %d removed cells, %d of %d rerouted nets drawn"
+print("eco_picture: window %.1f x %.1f um at (%.1f, %.1f), %d added and %d removed cells, %d of %d rerouted nets drawn"
       % (window.width() * dbu, window.height() * dbu, window.left * dbu, window.bottom * dbu,
          len(added_boxes), len(removed_boxes), len(counts), len(rerouted)))
-print("eco1_picture: the rerouted nets' wires span %.1f x %.1f um from (%.1f, %.1f)"
+print("eco_picture: the rerouted nets' wires span %.1f x %.1f um from (%.1f, %.1f)"
       % (extent.width() * dbu, extent.height() * dbu, extent.left * dbu, extent.bottom * dbu))
 if missing:
-    print("eco1_picture: nets without a wire in the window: " + ", ".join(missing))
+    print("eco_picture: nets without a wire in the window: " + ", ".join(missing))
 
 picture_file = outfile + ".gds"
 picture.write(picture_file)

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Write the ECO 1 design description and sign-off configuration for the patched sources."""
+"""Write an ECO's design description and sign-off configuration for the patched sources."""
 
 import argparse
 import json
 import re
 from pathlib import Path
 
-# the cut-frame file runs behind the resets run, because the bench takes twelve runs at most
-CHAINED = {"+test=resets": "+test=resets +then=spi_cut_frames"}
+# New runs go behind short ones, because the bench takes twelve runs at most. Each ECO keeps those of
+# the ECOs before it.
+CHAINED = {
+    1: {"+test=resets": "+test=resets +then=spi_cut_frames"},
+    2: {"+test=test_mode": "+test=test_mode +then=bist_end_triggers",
+        "+test=overlap_busy": "+test=overlap_busy +then=link_reset_bin0"},
+}
 
 
 def moved(path, source):
@@ -19,6 +24,7 @@ def moved(path, source):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--eco", type=int, choices=sorted(CHAINED), required=True)
     parser.add_argument("--source", required=True, help="patched copy, relative to the project root")
     parser.add_argument("--out", required=True, help="folder for design.json and hodonin_roc.toml")
     parser.add_argument("--frozen-rtl", action="store_true", help="keep the released RTL, patch only the bench")
@@ -33,7 +39,10 @@ def main():
     if args.runs:
         bench["plusargs"] = args.runs
     else:
-        bench["plusargs"] = [CHAINED.get(entry, entry) for entry in bench["plusargs"]]
+        chained = {}
+        for eco in range(1, args.eco + 1):
+            chained.update(CHAINED[eco])
+        bench["plusargs"] = [chained.get(entry, entry) for entry in bench["plusargs"]]
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

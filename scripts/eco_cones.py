@@ -11,6 +11,8 @@ from pathlib import Path
 # Leaves are simulated in chunks of different bias, so that wide AND and OR terms also toggle. A chunk
 # takes the AND (or the OR) of that many random words, so a bit is set with 2**-n (or 1 - 2**-n).
 CHUNK = 512
+COMPLEMENTS = {"sg13g2_or2_1": "sg13g2_nor2_1", "sg13g2_nor2_1": "sg13g2_or2_1", "sg13g2_and2_1": "sg13g2_nand2_1",
+               "sg13g2_nand2_1": "sg13g2_and2_1", "sg13g2_xor2_1": "sg13g2_xnor2_1", "sg13g2_xnor2_1": "sg13g2_xor2_1"}
 BIASES = [("and", 1)] * 4 + [(kind, depth) for depth in (2, 3, 5, 7) for kind in ("and", "or")]
 WIDTH = CHUNK * len(BIASES)
 MASK = (1 << WIDTH) - 1
@@ -181,6 +183,127 @@ def leaf_source(seed):
     return values
 
 
+def cone_bits(netlist, bits):
+    seen = set()
+    stack = list(bits)
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        source = netlist.driver.get(bit)
+        if source and source[0] == "cell" and netlist.is_logic(source[1]):
+            stack.extend(netlist.inputs(source[1]).values())
+    return seen
+
+
+# A register output of the frozen cones is replaced, inside the changed cones only, by a two-input gate
+# of it and another register output of the changed cones. The gate (or its complement) feeds every pin
+# of those cones that reads the register output (or its complement) through buffers and inverters, so
+# the cells in between stay. Every endpoint that the change reaches is simulated again: the changed
+# ones must take their new response and all others keep theirs.
+def rectify(frozen, frozen_value, frozen_ends, targets, support, library):
+    loads = {}
+    for name in frozen.cells:
+        if frozen.is_logic(name):
+            for pin, bit in frozen.inputs(name).items():
+                loads.setdefault(bit, []).append((name, pin))
+    ends_by_bit = {}
+    for key, (name, mterm, bit) in frozen_ends.items():
+        ends_by_bit.setdefault(bit, []).append(key)
+
+    order = {}
+    for start in frozen.cells:
+        if not frozen.is_logic(start) or start in order:
+            continue
+        stack = [start]
+        while stack:
+            name = stack[-1]
+            pending = []
+            for bit in frozen.inputs(name).values():
+                source = frozen.driver.get(bit)
+                if source and source[0] == "cell" and frozen.is_logic(source[1]) and source[1] not in order:
+                    pending.append(source[1])
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            if name not in order:
+                order[name] = len(order)
+
+    def output_bit(name):
+        cell = frozen.cells[name]
+        return cell["connections"][library[cell["type"]]["output"]][0]
+
+    target_bits = {frozen_ends[key][2] for key in targets}
+    cone = cone_bits(frozen, target_bits)
+    gates = sorted(master for master, cell in library.items()
+                   if master.endswith("_1") and len(cell["inputs"]) == 2 and not master.startswith("sg13g2_mux"))
+
+    def trial(overrides):
+        value = {}
+        queue = sorted({name for name, _ in overrides}, key=order.get)
+        pending = set(queue)
+        while queue:
+            name = queue.pop(0)
+            pending.discard(name)
+            arguments = {pin: overrides.get((name, pin), value.get(bit, frozen_value[bit]))
+                         for pin, bit in frozen.inputs(name).items()}
+            arguments["MASK"] = MASK
+            bit = output_bit(name)
+            result = eval(library[frozen.cells[name]["type"]]["code"], {}, arguments)
+            if result == value.get(bit, frozen_value[bit]):
+                continue
+            value[bit] = result
+            for load, _ in loads.get(bit, []):
+                if load not in pending:
+                    pending.add(load)
+                    queue.append(load)
+            queue.sort(key=order.get)
+        reached = {}
+        for bit, result in value.items():
+            for key in ends_by_bit.get(bit, []):
+                reached[key] = result
+        if set(targets) - set(reached):
+            return False
+        return all(result == (targets[key] if key in targets else frozen_value[frozen_ends[key][2]])
+                   for key, result in reached.items())
+
+    for leaf_key, leaf_bit in support:
+        if leaf_bit is None:
+            continue
+        true_word = frozen_value[leaf_bit]
+        # pins of the changed cones that read the register output through buffers and inverters
+        consumers = []
+        for bit in cone:
+            word = frozen_value[bit]
+            if word not in (true_word, true_word ^ MASK):
+                continue
+            for name, pin in loads.get(bit, []):
+                out = output_bit(name)
+                if out in cone and frozen_value[out] not in (true_word, true_word ^ MASK):
+                    consumers.append((name, pin, word == true_word))
+        if not consumers:
+            continue
+        for other_key, other_bit in support:
+            if other_key == leaf_key:
+                continue
+            other_word = frozen_value[other_bit] if other_bit is not None else None
+            if other_word is None:
+                continue
+            for master in gates:
+                first, second = library[master]["inputs"]
+                for pins in ((first, second), (second, first)):
+                    word = eval(library[master]["code"], {}, {pins[0]: true_word, pins[1]: other_word, "MASK": MASK})
+                    if word in (true_word, true_word ^ MASK):
+                        continue
+                    overrides = {(name, pin): word if plain else word ^ MASK for name, pin, plain in consumers}
+                    if trial(overrides):
+                        return {"leaf": leaf_key, "support": other_key, "master": master, "pins": pins,
+                                "consumers": consumers}
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="synthesis netlist of the frozen design")
@@ -188,6 +311,10 @@ def main():
     parser.add_argument("--inventory", required=True, help="instance and master of each cell in the database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--rectify", action="store_true",
+                        help="try one new two-input gate on a frozen net before copying changed cones")
+    parser.add_argument("--skip", nargs="*", default=[],
+                        help="registers whose cones an earlier ECO has already changed in the database")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -218,6 +345,7 @@ def main():
     same_shape = 0
     same_value = 0
     differing = []
+    skipped = []
     for key in sorted(set(changed_ends) & set(frozen_ends)):
         old_bit = frozen_ends[key][2]
         new_bit = changed_ends[key][2]
@@ -225,12 +353,20 @@ def main():
             same_shape += 1
         elif frozen_value[old_bit] == changed_value[new_bit]:
             same_value += 1
+        elif key[0] in arguments.skip:
+            skipped.append(key)
         else:
             differing.append(key)
 
     report = open(arguments.report, "w")
     print(f"endpoints {len(changed_ends)}: same structure {same_shape}, other structure and same response "
-          f"{same_value}, different {len(differing)}", file=report)
+          f"{same_value}, different {len(differing) + len(skipped)}", file=report)
+    for key in skipped:
+        print(f"changed in the database already: {' '.join(key)}", file=report)
+    unmatched = set(arguments.skip) - {key[0] for key in skipped}
+    if unmatched:
+        report.close()
+        sys.exit(f"registers to skip whose cones do not differ: {' '.join(sorted(unmatched))}")
     for key in added:
         print(f"endpoint only in the changed netlist: {' '.join(key)}", file=report)
     for key in removed:
@@ -303,7 +439,84 @@ def main():
         return net
 
     endpoints = []
+    rectified = set()
+    if arguments.rectify:
+        def direct(bit):
+            key = changed.leaf_key(bit)
+            if key is None and changed.is_buffer(changed.driver[bit][1]):
+                return direct(changed.inputs(changed.driver[bit][1])["A"])
+            return key is not None or changed_value[bit] in reusable
+
+        rest = {key: changed_value[changed_ends[key][2]] for key in differing if not direct(changed_ends[key][2])}
+
+        def leaf_keys(netlist, keys, ends):
+            found = set()
+            for bit in cone_bits(netlist, [ends[key][2] for key in keys]):
+                key = netlist.leaf_key(bit)
+                if key is not None and key[0] == "pin":
+                    found.add(key)
+            return found
+
+        # frozen register outputs that read the same in both netlists
+        frozen_pins = {frozen.leaf_key(bit): bit for bit in frozen.driver if frozen.leaf_key(bit)}
+        support = [(key, frozen_pins.get(key)) for key in sorted(leaf_keys(changed, rest, changed_ends))]
+        found = rectify(frozen, frozen_value, frozen_ends, rest, support, library) if rest else None
+        if found:
+            missing = sorted({name for name, _, _ in found["consumers"] if name not in database})
+            if missing:
+                print(f"rectification needs cells that the database lacks: {' '.join(missing)}", file=report)
+                found = None
+        if found:
+            master = found["master"]
+            made_nets = {}
+            for plain in sorted({plain for _, _, plain in found["consumers"]}, reverse=True):
+                counter["net"] += 1
+                made_nets[plain] = ("new", f"{arguments.prefix}net_{counter['net']}")
+                counter["cell"] += 1
+                instance = f"{arguments.prefix}{counter['cell']}"
+                gate = master if plain else COMPLEMENTS.get(master)
+                if gate is None:
+                    sys.exit(f"{master} has no complement in this stage's list")
+                cells.append((instance, gate))
+                pins.append((instance, library[gate]["output"], made_nets[plain]))
+                pins.append((instance, found["pins"][0], reference(found["leaf"])))
+                pins.append((instance, found["pins"][1], reference(found["support"])))
+            for name, pin, plain in found["consumers"]:
+                endpoints.append((database[name][0], pin, made_nets[plain]))
+                print(f"rectified pin: {database[name][0]}/{pin}", file=report)
+            print(f"rectified {len(rest)} endpoints with {master} of {' '.join(found['leaf'][1:])} and "
+                  f"{' '.join(found['support'][1:])}", file=report)
+            rectified = set(rest)
+
+            # frozen synthesis cells that the moved pins leave without a load
+            readers = {}
+            for name, cell in frozen.cells.items():
+                for pin, bits in cell["connections"].items():
+                    if cell["port_directions"].get(pin) == "input":
+                        for bit in bits:
+                            readers.setdefault(bit, set()).add((name, pin))
+            for bit in frozen.ports.values():
+                readers.setdefault(bit, set()).add(("port", bit))
+            gone = {(name, pin) for name, pin, _ in found["consumers"]}
+            dead = []
+            queue = [frozen.inputs(name)[pin] for name, pin, _ in found["consumers"]]
+            while queue:
+                bit = queue.pop()
+                source = frozen.driver.get(bit)
+                if not source or source[0] != "cell" or not frozen.is_logic(source[1]) or source[1] in dead:
+                    continue
+                if all(reader in gone or reader[0] in dead for reader in readers.get(bit, ())):
+                    dead.append(source[1])
+                    queue.extend(frozen.inputs(source[1]).values())
+            print(f"frozen synthesis cells left without a load: {len(dead)} {' '.join(sorted(dead))}", file=report)
+        elif rest:
+            print("no single gate rectifies the changed cones, which are copied", file=report)
+
     for key in differing:
+        if key in rectified:
+            target = reference(("pin",) + key)
+            print(f"changed: {target[1]}/{key[1]}", file=report)
+            continue
         name, mterm, bit = changed_ends[key]
         if key[0] == "port":
             sys.exit(f"output port {mterm} changes, which this stage does not handle")
