@@ -37,7 +37,8 @@ formal:
 early: $(FLOW_BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan_stitch.odb --out build/signoff/early
 
-ci: model-test model-case formal function flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault early
+ci: model-test model-case formal function flow-check flow-check-fault scan-shift-sim scan-shift-fault four-state-sim four-state-fault early \
+	link-reset-check link-reset-released-fails
 
 clean: flow-clean
 	rm -rf build/signoff build/formal

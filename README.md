@@ -108,9 +108,17 @@ found and not fixed:
 
 * In the frozen design (release 1.1's layout), a read frame cut after its 8th
   and before its 16th clock edge makes the next SPI read return 0. ECO 1 fixes
-  it on the routed database (`eco/`, `flow/eco1.tcl`,
+  it on the routed database (`eco/`, `flow/eco1.mk`,
   `signoff/hodonin_roc_eco1.toml`, trials in `runs/eco1_trials.rst`), and
   `make signoff` runs it; the Interface marks the changed rows.
+* In the frozen design and release 1.2, a trigger accepted in the cycle in
+  which a BIST ends is not flagged `unwritten` and carries the test's
+  background, and a link reset whose request meets the word-ready strobe
+  writes zeros over bin 0 of every latency macro. ECO 2 (`eco/`,
+  `flow/eco2.mk`, `signoff/hodonin_roc_eco2.toml`) fixes both on ECO 1's
+  database, with the bin count's load register reset with the count; the
+  Interface marks the changed rows. The trigger FIFO's proof assumes that
+  one source asserts both ends of the crossing, which holds only with ECO 2.
 * The SPI test clock's delay cells are aimed with placement parasitics, which
   put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
@@ -163,8 +171,10 @@ This installs what it needs and runs `make ci`: the model's tests and its
 replay case, the SBY proof, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow from synthesis to scan stitching, the floorplan check on the
 stitched database (and twice on broken copies, where it must fail), the scan
-shift and four-state simulations with their fault cases, and
-`signoff run --early` on the stitched database. It takes about ten minutes.
+shift and four-state simulations with their fault cases,
+`signoff run --early` on the stitched database, and the link reset check on
+the RTL with ECO 2 and on release 1.2's RTL, where it must fail. It takes
+about twenty minutes.
 
 ## Sign-off
 
@@ -185,21 +195,28 @@ and checks their output-link timing. Each of these checks is run once more on
 a broken input, where it must fail. Only `SIGNOFF PASS` from `signoff` counts
 as signed off.
 
-Once the final GDS exists, the same target starts ECO 1 (Interface, SPI, the
-rows marked "changed by ECO 1") in the background in `build/eco1`: the patched
-sources, the ECO stage on `build/backend/final.odb` (`flow/eco1.mk`),
-`signoff run signoff/hodonin_roc_eco1.toml` with its own output folder beside
-the frozen design's command run, and the own checks on the ECO build
+Once the finish step has written the final database, the same target runs
+ECO 1's stage on it in `build/eco1` (Interface, SPI, the rows marked "changed
+by ECO 1"; `flow/eco1.mk`) while the frozen layout is streamed and filled,
+and then starts ECO 2 in the background in `build/eco2` (Interface, the rows
+marked "changed by ECO 2"; `flow/eco2.mk`) on ECO 1's database: the sources
+with both patches, the ECO stage, the paths through the patch at every mode
+and corner from the ECO's own extracted parasitics, stream, seal ring and
+fill, `signoff run signoff/hodonin_roc_eco2.toml` with its own output folder
+beside the frozen design's command run, and the own checks on the ECO build
 (floorplan, scan shift through every chain of the ECO netlist, clock tree,
 board-net slew, power with electromigration and the I/O supply, an unchanged
-pinout, and the views with their check), the cut-frame run on the frozen RTL,
-which must fail, and timing of the frozen and the ECO database in every mode
-at the slow and fast corners from their own extracted parasitics. The ECO's
-scan-capture hold check runs last, after both sets of own checks.
-`make views` builds the ECO layout's views in `build/eco1/views` as well, and
-`make runs/eco1_layout.png` draws the area that the ECO changed. The ECO log is
-`build/eco1/signoff.log`, and a failure there fails the target. `eco/README.txt`
-describes the patches and the ECO's own make targets.
+pinout, and the views with their check). It also runs both new bench runs on
+release 1.2's RTL, where they must fail, the link reset check on the patched
+RTL and on release 1.2's RTL, where it must fail, and timing of the start and
+the ECO database in every mode at the slow and fast corners. The ECO's
+scan-capture hold check runs last, after both sets of own checks. ECO 1's
+layout is streamed and filled too, and `make signoff-eco1` runs its command
+and own checks. `make views` builds the views of the ECO 2 layout in
+`build/eco2/views` as well, and `make runs/eco1_layout.png` and
+`make runs/eco2_layout.png` draw the areas that the ECOs changed. The ECO log
+is `build/eco2/signoff.log`, and a failure there fails the target.
+`eco/README.txt` describes the patches and the ECOs' own make targets.
 
 In release 1.2 the whole target took 5 hours 14 minutes: the ECO stage and
 its fill took 34 minutes beside the frozen design's command run, and its own
@@ -221,6 +238,6 @@ After a run, `make power-report POWER_REPORT_RUN="..."` regenerates
 | `formal/` | the SBY proof of the trigger FIFO |
 | `constraints/` | one SDC for each mode |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | the floorplan, clock and board-net slew checks, scan shift, four-state and capture timing, electromigration, I/O supply, timing-view check, power report, layout picture |
+| `scripts/` | the floorplan, clock, board-net slew and link reset checks, scan shift, four-state and capture timing, electromigration, I/O supply, timing-view check, power report, ECO cones, layout pictures |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs, run records, report excerpts, pictures |
