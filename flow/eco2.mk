@@ -7,7 +7,10 @@ ECO2_RTL ?= $(addprefix $(ECO2_BUILD)/src/rtl/,spi_slave.sv clock_reset.sv timeb
 ECO2_SYNTH ?= $(ECO2_BUILD)/flow/synth.v
 # the register that ECO 1 changed, whose new cone the start database holds already
 ECO2_SKIP ?= u_spi_slave.ready_reference
-ECO2_RELEASE ?=
+# nets routed again with the patch, where the router reports a held wire at a new pin (on release 1.2's
+# database, two Metal2 shorts between the held trigger queue entry bit and _04028_ at the and2's input); the
+# braces keep the name's escapes through the stage's list
+ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]}
 
 ECO2_FLOW = $(ECO2_BUILD)/flow
 ECO2_BACKEND = $(ECO2_BUILD)/backend
@@ -62,6 +65,7 @@ eco2-cones: $(ECO2_BACKEND)/patch.tcl
 # patch, placement, repair, incremental route and filler cells on release 1.2's database, with its
 # extracted parasitics as the start
 $(ECO2_BACKEND)/final.odb: $(ECO2_BACKEND)/patch.tcl $(ECO2_BACKEND)/start.stamp flow/eco_patch.tcl $(BACKEND_COMMON)
+	@rm -f $@
 	$(call eco2_run,flow/eco_patch.tcl,ECO_NAME=eco2 FROZEN_SPEF=$(abspath $(ECO2_START_SPEF)) ECO_RELEASE='$(ECO2_RELEASE)',eco2)
 	@grep -E '^(eco2|open|cells|nets|wire)' $(ECO2_BACKEND)/logs/eco2.log
 

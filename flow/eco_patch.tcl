@@ -216,31 +216,33 @@ step_time placement
 # Paths through the new cells and into the rewired pins count, so a patch that only moves pins is
 # judged too.
 set new_pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]]]
-set endpoint_pins [lmap endpoint $eco_endpoints {
-  lassign $endpoint name mterm
-  sta::find_pin $name/$mterm
-}]
-if {"NULL" in $endpoint_pins || [llength $endpoint_pins] != [llength $eco_endpoints]} {
-  error "the timer does not find every rewired pin"
+proc endpoint_option {name} {
+  expr {[is_register [[[ord::get_db_block] findInst $name] getMaster]] ? "to" : "through"}
 }
 set patch_paths {}
 if {[llength $added]} {
   lappend patch_paths -through $new_pins
 }
-lappend patch_paths -to $endpoint_pins
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name mterm
+  set pin [sta::find_pin $name/$mterm]
+  if {$pin eq "NULL"} {
+    error "the timer does not find $name/$mterm"
+  }
+  lappend patch_paths -[endpoint_option $name] $pin
+}
+# The timer frees the paths of one search at the next, so each is read before the next starts.
 set missed {}
 foreach check {max min} {
   set margin [dict get [list max $backend(eco_setup_margin) min $backend(eco_hold_margin)] $check]
-  set paths {}
   foreach {option pins} $patch_paths {
-    lappend paths {*}[find_timing_paths $option $pins -path_delay $check -sort_by_slack -group_path_count 3]
-  }
-  foreach path $paths {
-    set slack [get_property $path slack]
-    puts [format "$eco new path %s slack %.3f ns to %s" [dict get {max setup min hold} $check] $slack \
-      [get_full_name [get_property $path endpoint]]]
-    if {$slack < $margin && $check ni $missed} {
-      lappend missed $check
+    foreach path [find_timing_paths $option $pins -path_delay $check -sort_by_slack -group_path_count 3] {
+      set slack [get_property $path slack]
+      puts [format "$eco new path %s slack %.3f ns to %s" [dict get {max setup min hold} $check] $slack \
+        [get_full_name [get_property $path endpoint]]]
+      if {$slack < $margin && $check ni $missed} {
+        lappend missed $check
+      }
     }
   }
 }
@@ -458,7 +460,7 @@ foreach inst $added {
 }
 foreach endpoint $eco_endpoints {
   lassign $endpoint name mterm
-  puts $stream "to $name/$mterm"
+  puts $stream "[endpoint_option $name] $name/$mterm"
 }
 close $stream
 write_db $backend(build)/final.odb

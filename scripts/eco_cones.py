@@ -11,6 +11,9 @@ from pathlib import Path
 # Leaves are simulated in chunks of different bias, so that wide AND and OR terms also toggle. A chunk
 # takes the AND (or the OR) of that many random words, so a bit is set with 2**-n (or 1 - 2**-n).
 CHUNK = 512
+# the gate with both inputs inverted
+TWINS = {"sg13g2_or2_1": "sg13g2_nand2_1", "sg13g2_nand2_1": "sg13g2_or2_1", "sg13g2_nor2_1": "sg13g2_and2_1",
+         "sg13g2_and2_1": "sg13g2_nor2_1", "sg13g2_xor2_1": "sg13g2_xor2_1", "sg13g2_xnor2_1": "sg13g2_xnor2_1"}
 COMPLEMENTS = {"sg13g2_or2_1": "sg13g2_nor2_1", "sg13g2_nor2_1": "sg13g2_or2_1", "sg13g2_and2_1": "sg13g2_nand2_1",
                "sg13g2_nand2_1": "sg13g2_and2_1", "sg13g2_xor2_1": "sg13g2_xnor2_1", "sg13g2_xnor2_1": "sg13g2_xor2_1"}
 BIASES = [("and", 1)] * 4 + [(kind, depth) for depth in (2, 3, 5, 7) for kind in ("and", "or")]
@@ -240,6 +243,18 @@ def rectify(frozen, frozen_value, frozen_ends, targets, support, library):
     gates = sorted(master for master, cell in library.items()
                    if master.endswith("_1") and len(cell["inputs"]) == 2 and not master.startswith("sg13g2_mux"))
 
+    # buffered or inverted copies of a register output inside the changed cones, deepest first, so that
+    # a new gate can take its inputs near the pins that it feeds
+    def copies(bit):
+        word = frozen_value[bit]
+        found = []
+        for copy in cone:
+            source = frozen.driver.get(copy)
+            if copy != bit and frozen_value[copy] in (word, word ^ MASK) and source and source[0] == "cell" \
+                    and frozen.is_logic(source[1]):
+                found.append((order[source[1]], source[1], source[2], frozen_value[copy] == word))
+        return [(name, pin, plain) for _, name, pin, plain in sorted(found, reverse=True)]
+
     def trial(overrides):
         value = {}
         queue = sorted({name for name, _ in overrides}, key=order.get)
@@ -300,7 +315,8 @@ def rectify(frozen, frozen_value, frozen_ends, targets, support, library):
                     overrides = {(name, pin): word if plain else word ^ MASK for name, pin, plain in consumers}
                     if trial(overrides):
                         return {"leaf": leaf_key, "support": other_key, "master": master, "pins": pins,
-                                "consumers": consumers}
+                                "consumers": consumers, "leaf_copies": copies(leaf_bit),
+                                "support_copies": copies(other_bit)}
     return None
 
 
@@ -466,8 +482,28 @@ def main():
             if missing:
                 print(f"rectification needs cells that the database lacks: {' '.join(missing)}", file=report)
                 found = None
+        # a copy of the wanted polarity that the database still holds
+        def nearest(copies, plain):
+            for name, pin, polarity in copies:
+                if polarity == plain and name in database and re.sub(r"_\d+$", "", database[name][1]) == \
+                        re.sub(r"_\d+$", "", frozen.cells[name]["type"]):
+                    return ("pin", database[name][0], pin)
+            return None
+
         if found:
             master = found["master"]
+            # Both inputs come from copies of one polarity where the database has them, and inverted
+            # inputs take the De Morgan twin of each gate. Otherwise the registers drive the gates.
+            plain_inputs = [nearest(found["leaf_copies"], True), nearest(found["support_copies"], True)]
+            inverted_inputs = [nearest(found["leaf_copies"], False), nearest(found["support_copies"], False)]
+            inverted = False
+            if None not in plain_inputs:
+                inputs = plain_inputs
+            elif None not in inverted_inputs and master in TWINS and COMPLEMENTS.get(master) in TWINS:
+                inputs = inverted_inputs
+                inverted = True
+            else:
+                inputs = [reference(found["leaf"]), reference(found["support"])]
             made_nets = {}
             for plain in sorted({plain for _, _, plain in found["consumers"]}, reverse=True):
                 counter["net"] += 1
@@ -477,15 +513,18 @@ def main():
                 gate = master if plain else COMPLEMENTS.get(master)
                 if gate is None:
                     sys.exit(f"{master} has no complement in this stage's list")
+                if inverted:
+                    gate = TWINS[gate]
                 cells.append((instance, gate))
                 pins.append((instance, library[gate]["output"], made_nets[plain]))
-                pins.append((instance, found["pins"][0], reference(found["leaf"])))
-                pins.append((instance, found["pins"][1], reference(found["support"])))
+                pins.append((instance, found["pins"][0], inputs[0]))
+                pins.append((instance, found["pins"][1], inputs[1]))
             for name, pin, plain in found["consumers"]:
                 endpoints.append((database[name][0], pin, made_nets[plain]))
                 print(f"rectified pin: {database[name][0]}/{pin}", file=report)
             print(f"rectified {len(rest)} endpoints with {master} of {' '.join(found['leaf'][1:])} and "
-                  f"{' '.join(found['support'][1:])}", file=report)
+                  f"{' '.join(found['support'][1:])}, taken from {' '.join(inputs[0][1:])} and "
+                  f"{' '.join(inputs[1][1:])}{' with both inputs inverted' if inverted else ''}", file=report)
             rectified = set(rest)
 
             # frozen synthesis cells that the moved pins leave without a load
