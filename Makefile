@@ -187,12 +187,13 @@ ECO2_AS_ECO1 = ECO1_BACKEND=$(ECO2_BACKEND) FROZEN_ODB=$(ECO2_START)
 
 .PHONY: signoff-eco2 eco2-views eco2-capture-timing
 
+# The command runs beside the own checks, which have folders of their own.
 signoff-eco2:
 	$(MAKE) --no-print-directory eco2-design
 	$(MAKE) --no-print-directory eco2-finish
 	status=0; $(MAKE) --no-print-directory eco2-patch-paths || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) -D eco=$(ECO2_BUILD) -D start=$(ECO1_BACKEND) -j 8 $(ECO2_SIGNOFF_ARGS) \
-		--out $(ECO2_SIGNOFF_OUT)/hodonin_roc_eco2 || status=1; \
+		--out $(ECO2_SIGNOFF_OUT)/hodonin_roc_eco2 > $(ECO2_BUILD)/command.log 2>&1 & command=$$!; \
 	$(MAKE) -k $(ECO2_OWN) backend-floorplan-check backend-scan-shift backend-clock-check \
 		backend-board-check backend-board-check-fault power-ir power-em power-em-fault power-io power-io-fault \
 		views views-check views-check-fault || status=1; \
@@ -200,6 +201,7 @@ signoff-eco2:
 		|| status=1; \
 	$(MAKE) -k --no-print-directory eco2-released-bench-fails link-reset-check link-reset-released-fails || status=1; \
 	$(MAKE) --no-print-directory -o $(ECO2_BACKEND)/final.odb eco2-timing-start eco2-timing || status=1; \
+	wait $$command || status=1; cat $(ECO2_BUILD)/command.log; \
 	exit $$status
 
 # capture_timing.tcl extracts into build/reports/capture whatever the database, so this runs after the

@@ -67,11 +67,15 @@ Three registers change on top of ECO 1 (eco/eco2_rtl.patch):
 Gate-level change for the layout
 scripts/eco_cones.py --rectify on the frozen and the patched synthesis: the
 three reset pins move to existing nets (link_source_n and rst_link_count_n),
-and the ten next-state cones of written_depth take one or2 and one nor2 of
-u_mbist.bist_finished and u_mbist.bist_active on the eleven pins that read
-bist_finished or its complement. Random simulation of every endpoint that the
-change reaches shows the patched responses at written_depth and no other
-change; equivalence of the final netlist is left to the command.
+and the ten next-state cones of written_depth take bist_finished | bist_active
+on the ten pins that read bist_finished and its complement on the one pin that
+reads ~bist_finished. The gates are nand2 and and2 cells of the existing
+inverters of bist_finished and bist_active (_33780_, _35324_), which sit beside
+those pins; the registers themselves are 500 um away. The nand2 is placed
+twice, five loads each, because the kit allows a fanout of 8. Random simulation of
+every endpoint that the change reaches shows the patched responses at
+written_depth and no other change; equivalence of the final netlist is left
+to the command.
 
 Bench
 eco/eco2_tb.patch and the runs bist_end_triggers and link_reset_bin0 (chained

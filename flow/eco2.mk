@@ -8,9 +8,9 @@ ECO2_SYNTH ?= $(ECO2_BUILD)/flow/synth.v
 # the register that ECO 1 changed, whose new cone the start database holds already
 ECO2_SKIP ?= u_spi_slave.ready_reference
 # nets routed again with the patch, where the router reports a held wire at a new pin (on release 1.2's
-# database, two Metal2 shorts between the held trigger queue entry bit and _04028_ at the and2's input); the
-# braces keep the name's escapes through the stage's list
-ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]}
+# database, Metal2 shorts of the held trigger queue entry bit, net17519 and _21769_ with new wires at the
+# gates' pins); the braces keep the name's escapes through the stage's list
+ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]} net17519 _21769_
 
 ECO2_FLOW = $(ECO2_BUILD)/flow
 ECO2_BACKEND = $(ECO2_BUILD)/backend

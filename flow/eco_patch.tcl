@@ -399,15 +399,59 @@ proc route_patch {} {
       }
     }
   }
-  foreach name [dict keys $held_guides] {
+  set held_names [dict keys $held_guides]
+  foreach name $held_names {
     release_net [$block findNet $name]
   }
   puts "$eco router markers $markers"
 
+  # The router spaced a new wire from held special wiring by less than the Metal2 rule once, without a
+  # marker, so the area of every rerouted net is checked again once the held nets are regular again.
+  set found {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+      continue
+    }
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    set margin 2000
+    set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+    set part $backend(reports)/${eco}_check_drc.part
+    file delete $part
+    drt::check_drc -box $area -output_file $part
+    if {[file exists $part]} {
+      set stream [open $part]
+      foreach marker [regexp -all -inline {violation type[^\n]*\n[^\n]*\n[^\n]*} [read $stream]] {
+        if {$marker ni $found} {
+          lappend found $marker
+        }
+      }
+      close $stream
+      file delete $part
+    }
+  }
+  set stream [open $backend(reports)/${eco}_check_drc.rpt w]
+  puts $stream [join $found "\n"]
+  close $stream
+  foreach marker $found {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
+      if {$name in $held_names && $name ni $neighbours} {
+        lappend neighbours $name
+      }
+    }
+  }
+  puts "$eco checked markers [llength $found]"
+
   # A held wire that a new pin cannot avoid leaves a marker that the router cannot clear. Such a net
   # must join the patch from the start, because its frozen guides failed in a second route (DRT-0218).
   if {[llength $neighbours]} {
-    error "router markers on held nets, to be routed with the patch by ECO_RELEASE: $neighbours"
+    error "markers on held nets, to be routed with the patch by ECO_RELEASE: $neighbours"
+  }
+  if {[llength $found]} {
+    error "markers on the rerouted nets, see ${eco}_check_drc.rpt"
   }
 }
 

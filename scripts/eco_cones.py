@@ -327,6 +327,7 @@ def main():
     parser.add_argument("--inventory", required=True, help="instance and master of each cell in the database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads of one new gate at most")
     parser.add_argument("--rectify", action="store_true",
                         help="try one new two-input gate on a frozen net before copying changed cones")
     parser.add_argument("--skip", nargs="*", default=[],
@@ -504,24 +505,27 @@ def main():
                 inverted = True
             else:
                 inputs = [reference(found["leaf"]), reference(found["support"])]
-            made_nets = {}
-            for plain in sorted({plain for _, _, plain in found["consumers"]}, reverse=True):
-                counter["net"] += 1
-                made_nets[plain] = ("new", f"{arguments.prefix}net_{counter['net']}")
-                counter["cell"] += 1
-                instance = f"{arguments.prefix}{counter['cell']}"
-                gate = master if plain else COMPLEMENTS.get(master)
-                if gate is None:
-                    sys.exit(f"{master} has no complement in this stage's list")
-                if inverted:
-                    gate = TWINS[gate]
-                cells.append((instance, gate))
-                pins.append((instance, library[gate]["output"], made_nets[plain]))
-                pins.append((instance, found["pins"][0], inputs[0]))
-                pins.append((instance, found["pins"][1], inputs[1]))
-            for name, pin, plain in found["consumers"]:
-                endpoints.append((database[name][0], pin, made_nets[plain]))
-                print(f"rectified pin: {database[name][0]}/{pin}", file=report)
+            # one gate for each polarity, and a copy for each further group of loads over the fanout limit
+            for plain in (True, False):
+                group = [(name, pin) for name, pin, polarity in found["consumers"] if polarity == plain]
+                copies_needed = -(-len(group) // arguments.max_fanout)
+                for index in range(copies_needed):
+                    counter["net"] += 1
+                    net = ("new", f"{arguments.prefix}net_{counter['net']}")
+                    counter["cell"] += 1
+                    instance = f"{arguments.prefix}{counter['cell']}"
+                    gate = master if plain else COMPLEMENTS.get(master)
+                    if gate is None:
+                        sys.exit(f"{master} has no complement in this stage's list")
+                    if inverted:
+                        gate = TWINS[gate]
+                    cells.append((instance, gate))
+                    pins.append((instance, library[gate]["output"], net))
+                    pins.append((instance, found["pins"][0], inputs[0]))
+                    pins.append((instance, found["pins"][1], inputs[1]))
+                    for name, pin in group[index::copies_needed]:
+                        endpoints.append((database[name][0], pin, net))
+                        print(f"rectified pin: {database[name][0]}/{pin} from {instance}", file=report)
             print(f"rectified {len(rest)} endpoints with {master} of {' '.join(found['leaf'][1:])} and "
                   f"{' '.join(found['support'][1:])}, taken from {' '.join(inputs[0][1:])} and "
                   f"{' '.join(inputs[1][1:])}{' with both inputs inverted' if inverted else ''}", file=report)

@@ -16,15 +16,16 @@ gds = "$eco/backend/final.gds"
 start = "$start/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["u_readout_core.u_write_capture.written_depth*", "u_clock_reset.u_link_crossing_reset.held*", "u_link_frontend.u_timebin_counter.hold_load"]
-reason = "the ECO holds u_readout_core.u_write_capture.written_depth at 0 while a BIST runs (an or2 and a nor2, eco2_*, of bist_finished and bist_active feed the eleven pins of its next-state logic that read bist_finished), asserts u_clock_reset.u_link_crossing_reset from the link reset request in the same cycle (both flops' reset pins move to the net that resets the link side), and resets u_link_frontend.u_timebin_counter.hold_load with the bin count (its reset pin moves to that net); no cell is removed and the tree gains no flop"
+reason = "the ECO holds u_readout_core.u_write_capture.written_depth at 0 while a BIST runs (two nand2 and an and2, eco2_*, of the inverted bist_finished and bist_active feed the eleven pins of its next-state logic that read bist_finished or its complement; ten loads need two gates under the fanout limit of 8), asserts u_clock_reset.u_link_crossing_reset from the link reset request in the same cycle (both flops' reset pins move to the net that resets the link side), and resets u_link_frontend.u_timebin_counter.hold_load with the bin count (its reset pin moves to that net); no cell is removed and the tree gains no flop"
 
 # Goals from the patch's synthesized difference (scripts/eco_cones.py on the frozen and the patched
 # synthesis; derivation in runs/eco2.rst): the ten next-state cones of the written-bin count are mended by
-# one or2 and one nor2 on existing nets, the three reset pins move to existing nets, no cell loses its
-# last load, and no cell other than the new ones is placed anew, resized or moved.
+# one gate and its complement on existing nets, the gate twice because it has ten loads and the kit allows
+# eight, the three reset pins move to existing nets, no cell loses its last load, and no cell other than
+# the new ones is placed anew, resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 2
+max = 3
 
 [[goal]]
 figure = "cells_removed"
@@ -38,12 +39,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Two nets are new and eleven lose or gain pins (bist_finished and bist_active, the four nets that fed
-# the moved pins, and the four reset nets that lose or gain a flop). A neighbour routed again to clear a
-# new pin may add a few, but a route that rewrites frozen wiring changes hundreds.
+# Three nets are new, two gain the new gates' inputs and two the moved reset pins, and the fourteen moved
+# pins leave six nets in the synthesized netlist. The database's buffering and the held neighbours routed
+# with the patch to clear its pins add a few, but a route that rewrites frozen wiring changes hundreds.
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 20
 
 # pad cells' timing views beside the core library
 [[corner]]

@@ -1,0 +1,116 @@
+ECO 2 trials
+============
+
+ECO 2 mends two faults of release 1.2 (``eco/eco2_rtl.patch``): a trigger
+accepted in the cycle in which a BIST ends was not flagged ``unwritten`` and
+carried the test's background, and a link reset whose request met the
+word-ready strobe wrote zeros at address 0 of every latency macro. It also
+resets the bin count's load register with the count. These trials ran the
+ECO stage (``flow/eco2.mk``, ``flow/eco_patch.tcl``) on release 1.2's
+database, rebuilt on this machine from commit ea3b376 onwards in the working
+folder: the frozen flow and ECO 1's stage, which gave release 1.2's figures
+again (frozen slack unchanged, ECO 1 with 2 cells added, 1 removed, 8 nets
+rerouted and -19.65 um of wire). None of them is a release.
+
+Bench
+-----
+
+Both new runs are chained behind short runs, because the bench takes twelve
+runs at most. Through ``signoff run --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Run
+     - Result
+   * - release 1.2's RTL (``rtl/`` and ``eco/rtl.patch``), ECO 2 bench
+     - ``test_mode`` then ``bist_end_triggers`` (108,780 cycles)
+     - ``BENCH FAIL 4 errors``: ``event 13: window start 103 was never
+       written since reset or BIST (first 0), no unwritten flag``, and its
+       samples 0 where 24 words were expected; the same at the third BIST
+   * - release 1.2's RTL, ECO 2 bench
+     - ``overlap_busy`` then ``link_reset_bin0`` (78,443 cycles)
+     - ``BENCH FAIL 6 errors``, all in the repetition whose request meets
+       the strobe: six events over bin 0 with zero sample words, four of
+       them with wrong summaries
+   * - both patches
+     - all twelve runs
+     - ``PASS bench 17 of 17 items passed``
+
+``bist_end_triggers`` sends a trigger every second ``link_clk`` cycle across
+the end of three BISTs taken on a buffer written for more than 330 bins, at
+``link_clk`` periods of 9.97 ns (twice, one cycle apart) and 9.90 ns. On the
+released RTL the first and the third hit the cycle in which ``bist_active``
+falls. ``link_reset_bin0`` queues seven events, the last over bins 1006 to
+13, and writes ``LINK_RESET`` with its 24th ``spi_sclk`` edge one ``clk``
+period later in each of eight laps of the bin count, so the request meets
+each cycle of a bin.
+
+No run fails without the ``timebin_counter`` hunk: a count split between
+``bin`` and ``bin + 1`` needs a reset inside a flop's setup window, which the
+simulation does not model. ``scripts/check_link_reset.py`` shows that hunk
+instead. On release 1.2's RTL it names seven registers, among them the bin
+count, which samples ``hold_load``, and the write capture, which samples the
+held words and bin while its enable comes from a reset released two edges
+after the request. It passes the patched RTL with none.
+
+Cones
+-----
+
+A flat resynthesis of both patches differs from the frozen synthesis at 14
+endpoints: ECO 1's register, the three reset pins and the ten next-state
+inputs of the written-bin count. Copying the ten cones, as for ECO 1, placed
+39 new cells. ``scripts/eco_cones.py --rectify`` instead looks for one
+register output of the frozen cones that a two-input gate of it and another
+register output can replace inside the changed cones only, and simulates
+every endpoint that the change reaches. It found ``bist_finished`` replaced
+by ``bist_finished | bist_active`` on ten pins and its complement on one: 2
+cells, and no other endpoint changed. The reset pins move to existing nets.
+
+Stage
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - gates fed by the registers ``bist_finished`` and ``bist_active``
+     - the gates landed between the registers and their loads, 500 um apart;
+       ``bist_finished`` was routed again over 1,113 um and needed an
+       antenna diode, so 3 cells were added
+   * - gates fed by the inverters of both registers beside the loads (nand2
+       and and2)
+     - 2 router markers, Metal2 shorts between the held
+       ``u_readout_core.u_trigger_queue.entries[247]`` and an input net of
+       the and2
+   * - the same with that net routed with the patch (``ECO2_RELEASE``)
+     - 0 markers, no antenna violation, 2 cells added, 0 removed, 14 nets
+       rerouted, 171 s at 3 threads
+
+The paths through the patch met their margins on the start parasitics, so
+the stage repaired nothing. On the ECO's own parasitics, one mode and corner
+a session (``make eco2-patch-paths``), the worst paths through the patch
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func`` slow
+     - +6.657
+     - +0.957
+   * - ``func`` fast
+     - +8.571
+     - +0.326
+   * - ``shift`` slow
+     - +7.831
+     - +1.499
+   * - ``shift`` fast
+     - +9.205
+     - +0.545
+
+The patch adds no flop, so the scan chains are unchanged.
