@@ -80,19 +80,25 @@ Stage
      - the gates landed between the registers and their loads, 500 um apart;
        ``bist_finished`` was routed again over 1,113 um and needed an
        antenna diode, so 3 cells were added
-   * - gates fed by the inverters of both registers beside the loads (nand2
-       and and2)
+   * - a nand2 and an and2 fed by the inverters of both registers beside the
+       loads
      - 2 router markers, Metal2 shorts between the held
        ``u_readout_core.u_trigger_queue.entries[247]`` and an input net of
        the and2
    * - the same with that net routed with the patch (``ECO2_RELEASE``)
-     - 0 markers, no antenna violation, 2 cells added, 0 removed, 14 nets
-       rerouted, 171 s at 3 threads
+     - 0 router markers, no antenna violation, 2 cells added, 0 removed, 14
+       nets rerouted, 171 s at 3 threads
+   * - the nand2 twice, five loads each, and a check of every rerouted net's
+       area with the router's own checker after the route
+     - 2 more held nets at the new pins (``net17519``, ``_21769_``, Metal2
+       shorts, after 64 router passes); with them released, 0 router
+       markers, 0 checker markers, 3 cells added, 0 removed, 17 nets
+       rerouted, 8 minutes at 3 threads
 
 The paths through the patch met their margins on the start parasitics, so
 the stage repaired nothing. On the ECO's own parasitics, one mode and corner
-a session (``make eco2-patch-paths``), the worst paths through the patch
-read:
+a session (``make eco2-patch-paths``), the worst paths through the patch of
+the third attempt read:
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +120,27 @@ read:
      - +0.545
 
 The patch adds no flop, so the scan chains are unchanged.
+
+Command on the third attempt
+----------------------------
+
+``make signoff-eco2`` ran the command on the third attempt's layout:
+``SIGNOFF FAIL``, 26 checks passed, among them frozen (8 of 8, with the
+registers of the patch under ``except``), goals (11 of 11), equiv, rtl,
+gatesim (24 of 24 on both netlists), bench (17 of 17), crossings (10 of 10),
+slack (39 of 39), lvs (26 of 26), power, ir and antenna. It failed:
+
+* electrical: the nand2 ``eco2_1`` drove 10 pins against the kit's fanout
+  limit of 8, in both modes at every corner, besides the bond pads' board
+  pins of the ``tool:`` row;
+* routing and drc: one Metal2 spacing miss (M2.b, 0.21 um) between the
+  rerouted ``_04028_`` and the held ``net15981`` at (1053.18, 1902.78) um,
+  which the router had not marked;
+* record: no row of this level in ``runs/signoff.csv``, since the run was
+  not recorded.
+
+Mutants stayed open at 25 of 30. Slack equalled release 1.2's at every mode
+and corner but one: ``shift`` hold at the slow corner read +0.038 ns (port
+``port2_data[5]`` into its capture register), against +0.049 ns in release
+1.2. The fourth attempt answers the first two failures; its command run
+follows.
