@@ -73,8 +73,12 @@ $(ECO1_BUILD)/frozen_layout/final.slow.spef: $(FROZEN_ODB) $(ECO1_FLOW)/kit.tcl
 		flow/final_parasitics.tcl > $(@D)/logs/final_parasitics.log 2>&1 || { tail -30 $(@D)/logs/final_parasitics.log; exit 1; }
 
 # patch, placement, repair, incremental route and filler cells on the frozen database
-$(ECO1_BACKEND)/final.odb: $(ECO1_BACKEND)/patch.tcl $(ECO1_BUILD)/frozen_layout/final.slow.spef flow/eco_patch.tcl $(BACKEND_COMMON)
+$(ECO1_BACKEND)/final.odb: $(ECO1_BACKEND)/patch.tcl $(ECO1_BUILD)/frozen_layout/final.slow.spef flow/eco_patch.tcl \
+		flow/eco_check.tcl $(BACKEND_COMMON)
 	$(call eco1_run,flow/eco_patch.tcl,ECO_NAME=eco1 FROZEN_SPEF=$(abspath $(ECO1_BUILD)/frozen_layout)/final ECO_RELEASE='$(ECO1_RELEASE)',eco1)
+	ECO_NAME=eco1 $(ECO1_OPENROAD) flow/eco_check.tcl > $(ECO1_BACKEND)/logs/eco1_check.log 2>&1 \
+		|| { tail -5 $(ECO1_BACKEND)/logs/eco1_check.log; rm -f $@; exit 1; }
+	@grep '^eco1 checked' $(ECO1_BACKEND)/logs/eco1_check.log
 	@grep -E '^(eco1|open|cells|nets|wire)' $(ECO1_BACKEND)/logs/eco1.log
 
 eco1-route: $(ECO1_BACKEND)/final.odb

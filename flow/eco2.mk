@@ -7,10 +7,13 @@ ECO2_RTL ?= $(addprefix $(ECO2_BUILD)/src/rtl/,spi_slave.sv clock_reset.sv timeb
 ECO2_SYNTH ?= $(ECO2_BUILD)/flow/synth.v
 # the register that ECO 1 changed, whose new cone the start database holds already
 ECO2_SKIP ?= u_spi_slave.ready_reference
-# nets routed again with the patch, where the router reports a held wire at a new pin (on release 1.2's
-# database, Metal2 shorts of the held trigger queue entry bit, net17519 and _21769_ with new wires at the
-# gates' pins); the braces keep the name's escapes through the stage's list
-ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]} net17519 _21769_
+# nets routed again with the patch, where the router or the check after it reports a held wire at a new
+# wire or pin (on release 1.2's database, Metal2 shorts of the held trigger queue entry bit, net17519 and
+# _21769_ at the gates' pins, and Metal2 spacing misses to net15980 and _21772_); the braces keep the
+# name's escapes through the stage's list
+ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]} net17519 _21769_ net15980 _21772_
+# signal nets within this distance (um) of a new cell are routed with the patch
+ECO2_WINDOW ?= 0
 
 ECO2_FLOW = $(ECO2_BUILD)/flow
 ECO2_BACKEND = $(ECO2_BUILD)/backend
@@ -64,9 +67,13 @@ eco2-cones: $(ECO2_BACKEND)/patch.tcl
 
 # patch, placement, repair, incremental route and filler cells on release 1.2's database, with its
 # extracted parasitics as the start
-$(ECO2_BACKEND)/final.odb: $(ECO2_BACKEND)/patch.tcl $(ECO2_BACKEND)/start.stamp flow/eco_patch.tcl $(BACKEND_COMMON)
+$(ECO2_BACKEND)/final.odb: $(ECO2_BACKEND)/patch.tcl $(ECO2_BACKEND)/start.stamp flow/eco_patch.tcl flow/eco_check.tcl \
+		$(BACKEND_COMMON)
 	@rm -f $@
-	$(call eco2_run,flow/eco_patch.tcl,ECO_NAME=eco2 FROZEN_SPEF=$(abspath $(ECO2_START_SPEF)) ECO_RELEASE='$(ECO2_RELEASE)',eco2)
+	$(call eco2_run,flow/eco_patch.tcl,ECO_NAME=eco2 FROZEN_SPEF=$(abspath $(ECO2_START_SPEF)) ECO_RELEASE='$(ECO2_RELEASE)' ECO_WINDOW=$(ECO2_WINDOW),eco2)
+	ECO_NAME=eco2 $(ECO2_OPENROAD) flow/eco_check.tcl > $(ECO2_BACKEND)/logs/eco2_check.log 2>&1 \
+		|| { tail -5 $(ECO2_BACKEND)/logs/eco2_check.log; rm -f $@; exit 1; }
+	@grep '^eco2 checked' $(ECO2_BACKEND)/logs/eco2_check.log
 	@grep -E '^(eco2|open|cells|nets|wire)' $(ECO2_BACKEND)/logs/eco2.log
 
 eco2-route: $(ECO2_BACKEND)/final.odb

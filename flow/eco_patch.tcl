@@ -285,6 +285,46 @@ step_time repair
 foreach name [expr {[info exists ::env(ECO_RELEASE)] ? $::env(ECO_RELEASE) : {}}] {
   dict set touched $name 1
 }
+
+# ECO_WINDOW (um) releases every net whose wire passes that close to a new cell, so that the router
+# meets no held wire at the new pins. Supply and clock nets stay held.
+set window [expr {[info exists ::env(ECO_WINDOW)] ? round($::env(ECO_WINDOW) * [$block getDbUnitsPerMicron]) : 0}]
+if {$window > 0} {
+  set areas [lmap inst $added {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]
+  }]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set walk [odb::dbWirePathItr]
+  set windowed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set near 0
+    $walk begin $wire
+    while {!$near && [$walk getNextPath $path]} {
+      while {!$near && [$walk getNextShape $shape]} {
+        set box [$shape cget -shape]
+        foreach area $areas {
+          lassign $area x1 y1 x2 y2
+          if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      dict set touched [$net getName] 1
+      incr windowed
+    }
+  }
+  puts "$eco window releases $windowed nets"
+}
 report_wire_length -net [lmap name [dict keys $touched] {
   set net [$block findNet $name]
   expr {$net ne "NULL" && [$net getWire] ne "NULL" ? $name : [continue]}
@@ -399,59 +439,15 @@ proc route_patch {} {
       }
     }
   }
-  set held_names [dict keys $held_guides]
-  foreach name $held_names {
+  foreach name [dict keys $held_guides] {
     release_net [$block findNet $name]
   }
   puts "$eco router markers $markers"
 
-  # The router spaced a new wire from held special wiring by less than the Metal2 rule once, without a
-  # marker, so the area of every rerouted net is checked again once the held nets are regular again.
-  set found {}
-  foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![llength [$net getITerms]]} {
-      continue
-    }
-    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-    set margin 2000
-    set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
-      [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
-      [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
-    set part $backend(reports)/${eco}_check_drc.part
-    file delete $part
-    drt::check_drc -box $area -output_file $part
-    if {[file exists $part]} {
-      set stream [open $part]
-      foreach marker [regexp -all -inline {violation type[^\n]*\n[^\n]*\n[^\n]*} [read $stream]] {
-        if {$marker ni $found} {
-          lappend found $marker
-        }
-      }
-      close $stream
-      file delete $part
-    }
-  }
-  set stream [open $backend(reports)/${eco}_check_drc.rpt w]
-  puts $stream [join $found "\n"]
-  close $stream
-  foreach marker $found {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
-      if {$name in $held_names && $name ni $neighbours} {
-        lappend neighbours $name
-      }
-    }
-  }
-  puts "$eco checked markers [llength $found]"
-
   # A held wire that a new pin cannot avoid leaves a marker that the router cannot clear. Such a net
   # must join the patch from the start, because its frozen guides failed in a second route (DRT-0218).
   if {[llength $neighbours]} {
-    error "markers on held nets, to be routed with the patch by ECO_RELEASE: $neighbours"
-  }
-  if {[llength $found]} {
-    error "markers on the rerouted nets, see ${eco}_check_drc.rpt"
+    error "router markers on held nets, to be routed with the patch by ECO_RELEASE: $neighbours"
   }
 }
 
@@ -506,6 +502,9 @@ foreach endpoint $eco_endpoints {
   lassign $endpoint name mterm
   puts $stream "[endpoint_option $name] $name/$mterm"
 }
+close $stream
+set stream [open $backend(build)/rerouted.txt w]
+puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
 write_db $backend(build)/final.odb
 write_def $backend(build)/final.def

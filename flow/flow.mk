@@ -18,8 +18,8 @@ FLOW_OPENROAD = FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -threads $
 # so a stage reruns on a real edit and not on a touched file.
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | md5sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | md5sum > $@.$$$$; \
+		cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@
 endef
 
 define flow_run
@@ -31,11 +31,12 @@ endef
 	flow-check-fault flow-clean
 
 # kit settings, as ORFS resolves them from the configuration
+# Several makes of one sign-off run refresh this file side by side, so each writes a copy of its own.
 $(FLOW_BUILD)/kit.tcl: flow/config.mk FORCE
 	@mkdir -p $(@D)
 	@$(FLOW_ORFS) $(addprefix print-,$(FLOW_KIT_VARIABLES)) \
-		| sed -n 's/^\([A-Z_]*\): *\(.*\)$$/set kit(\1) [list \2]/p' > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+		| sed -n 's/^\([A-Z_]*\): *\(.*\)$$/set kit(\1) [list \2]/p' > $@.$$$$; \
+		cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@
 
 # synthesis
 $(FLOW_BUILD)/synth.stamp: $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk $(FLOW_SDC) FORCE
