@@ -142,5 +142,41 @@ slack (39 of 39), lvs (26 of 26), power, ir and antenna. It failed:
 Mutants stayed open at 25 of 30. Slack equalled release 1.2's at every mode
 and corner but one: ``shift`` hold at the slow corner read +0.038 ns (port
 ``port2_data[5]`` into its capture register), against +0.049 ns in release
-1.2. The fourth attempt answers the first two failures; its command run
-follows.
+1.2; the flow's own timing of the start database, one mode and corner a
+session, read +0.049 ns there and of the ECO database +0.038 ns, so the
+change comes with the ECO's rerouted nets. The path was not read further.
+
+Routing after the third attempt
+-------------------------------
+
+The fourth attempt (the nand2 twice) ran the command as well, stopped during
+DRC: electrical was open on the ``tool:`` items alone, so the fanout limit
+held, and frozen (8 of 8), equiv, gatesim (24 of 24), slack (39 of 39), lvs
+(26 of 26) and the rest passed, but routing found two Metal2 spacing misses,
+``_21769_`` to ``_21772_`` and ``eco2_net_3`` to ``net15980``, again without
+a router marker. A check in a session of its own on the written database
+(``flow/eco_check.tcl``, the router's checker over every rerouted net's
+area) finds both, and it now runs after each ECO stage; on ECO 1's database
+it finds none on the 8 rerouted nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - fourth attempt with ``net15980`` and ``_21772_`` released as well
+     - 2 router markers after 64 passes, Metal2 spacing of the released
+       ``net15980`` to ``net17984`` and of ``_21772_`` to
+       ``u_readout_core.u_read_arbiter.write_bin[9]``
+   * - no named nets, every signal net within 1 um of a new cell released
+       (``ECO_WINDOW``, 17 nets)
+     - 3 Metal2 spacing violations left by the router after 20 passes
+       (outcome below)
+
+Each net released to clear a marker is routed anew and meets another held
+wire. ECO 2 is therefore not yet routed clean on release 1.2's database, and
+no release carries it. Two ways remain to be tried: moving the new gates'
+outputs to the inputs of the existing buffers that feed only the mended pins,
+which leaves 2 to 3 pins per new net instead of 11 pins on 4 nets and keeps
+the buffer tree, and releasing the held nets in a window around every pin
+that the patch moves, not only around the new cells.

@@ -116,3 +116,12 @@ reports. Figures before the clock tree use ideal clocks.
      - 0 counted at both levels
      - 783,345 (frozen), 783,353 (ECO: 2 cells added, 1 removed)
      - ``release_1_2.rst``, ``eco1.rst``
+   * - ECO 2 trials on release 1.2, rebuilt (third stage attempt)
+     - GDS, sealed and filled (ECO level)
+     - +0.554 (func), +0.524 (shift)
+     - 0
+     - +0.065 (func, fast), +0.038 (shift, slow)
+     - 0
+     - 1 (M2.b, Metal2 spacing to a held net)
+     - 783,369 and 2 cells added, 0 removed
+     - ``eco2_trials.rst``

@@ -120,8 +120,10 @@ found and not fixed:
   Interface marks the changed rows. The trigger FIFO's proof assumes that
   one source asserts both ends of the crossing, which holds only with ECO 2.
   ECO 2 has been tried on release 1.2's database rebuilt from its sources
-  (`runs/eco2_trials.rst`), and no release has been made with it yet, so
-  release 1.2 still carries both faults.
+  (`runs/eco2_trials.rst`): its bench runs, the link reset check, the cones
+  and the command's logic, timing and LVS checks pass, but its incremental
+  route still leaves Metal2 spacing misses to held wires, and no release has
+  been made with it, so release 1.2 still carries both faults.
 * The SPI test clock's delay cells are aimed with placement parasitics, which
   put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
