@@ -139,6 +139,15 @@ slack (39 of 39), lvs (26 of 26), power, ir and antenna. It failed:
 * record: no row of this level in ``runs/signoff.csv``, since the run was
   not recorded.
 
+The own checks of ``make signoff-eco2`` ran on the same layout, after the
+command, and every one passed, each fault case failing as it must: floorplan,
+scan shift through the 8 chains, clock tree and clock slew, board-net slew,
+power with electromigration and the I/O supply, the views at slow, typical
+and fast with their check, the pinout against release 1.2's database, both
+new runs failing on release 1.2's RTL, the link reset check on both RTLs, and
+the timing tables of the start and the ECO database. The scan-capture hold
+check was not run.
+
 Mutants stayed open at 25 of 30. Slack equalled release 1.2's at every mode
 and corner but one: ``shift`` hold at the slow corner read +0.038 ns (port
 ``port2_data[5]`` into its capture register), against +0.049 ns in release
