@@ -189,3 +189,14 @@ outputs to the inputs of the existing buffers that feed only the mended pins,
 which leaves 2 to 3 pins per new net instead of 11 pins on 4 nets and keeps
 the buffer tree, and releasing the held nets in a window around every pin
 that the patch moves, not only around the new cells.
+
+Picture and excerpts
+--------------------
+
+``runs/eco2_layout.png`` (``make runs/eco2_layout.png``, drawn from the third
+attempt's DEF and log) shows the 61 um window around the two new cells
+(yellow) and the rerouted nets by layer; the reset nets, whose pins lie
+elsewhere, have no wire in the window. Excerpts in ``runs/eco2_trials/``:
+the third attempt's command summary, its paths through the patch, the cone
+report of the fourth, the markers of the fourth and fifth, and the link reset
+check on release 1.2's RTL.

@@ -178,8 +178,8 @@ the flow from synthesis to scan stitching, the floorplan check on the
 stitched database (and twice on broken copies, where it must fail), the scan
 shift and four-state simulations with their fault cases,
 `signoff run --early` on the stitched database, and the link reset check on
-the RTL with ECO 2 and on release 1.2's RTL, where it must fail. It took 11
-minutes with an empty `HOME` on a clean clone of commit f9b9543.
+the RTL with ECO 2 and on release 1.2's RTL, where it must fail. It took 15
+minutes with an empty `HOME` on a clean clone of commit 49bb71e.
 
 ## Sign-off
 
