@@ -7,11 +7,10 @@ ECO2_RTL ?= $(addprefix $(ECO2_BUILD)/src/rtl/,spi_slave.sv clock_reset.sv timeb
 ECO2_SYNTH ?= $(ECO2_BUILD)/flow/synth.v
 # the register that ECO 1 changed, whose new cone the start database holds already
 ECO2_SKIP ?= u_spi_slave.ready_reference
-# nets routed again with the patch, where the router or the check after it reports a held wire at a new
-# wire or pin (on release 1.2's database, Metal2 shorts of the held trigger queue entry bit, net17519 and
-# _21769_ at the gates' pins, and Metal2 spacing misses to net15980 and _21772_); the braces keep the
-# name's escapes through the stage's list
-ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]} net17519 _21769_ net15980 _21772_
+# nets routed again with the patch, where the router reports a held wire at a new pin (on release 1.2's
+# database, Metal2 shorts of the held trigger queue entry bit, net17519 and _21769_ at the gates' pins);
+# the braces keep the name's escapes through the stage's list
+ECO2_RELEASE ?= {u_readout_core.u_trigger_queue.entries\[247\]} net17519 _21769_
 # signal nets within this distance (um) of a new cell are routed with the patch
 ECO2_WINDOW ?= 0
 

@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir backend.tcl]
 
-# The router spaces new wires from held special wiring with less than the Metal2 rule at times, and
-# marks nothing, and its checker in the same session shares that view. A session of its own therefore
-# checks the area of every rerouted net on the written database, where every net is regular.
+# The routing session sees held nets as special wiring copied from their wires, and its checker shares
+# that view: when the copies left out the wires' rectangle patches, the router spaced new wires from
+# them by less than the Metal2 rule and marked nothing. A session of its own therefore checks the area
+# of every rerouted net on the written database, where every net is regular again.
 set eco $::env(ECO_NAME)
 read_db $backend(build)/final.odb
 set block [ord::get_db_block]

@@ -381,6 +381,34 @@ proc hold_net {net} {
         }
       }
     }
+    # Rectangle patches (the router's minimum-area fills) are not shapes of the wire's paths, so the
+    # path walk above leaves them out. Without them the router spaced new wires from held wires by less
+    # than the Metal2 rule where a patch stood, and marked nothing. Each patch is an offset from the
+    # point before it; the raw entries give the offsets, and the decoder the point and layer, in order.
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      if {([$wire getOpcode $index] & 31) == 14} {
+        lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+      }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    set patches 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        lassign $point x y
+        lassign [lindex $offsets $patches] x1 y1 x2 y2
+        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
+          [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        incr patches
+      }
+    }
+    if {$patches != [llength $offsets]} {
+      error "[$net getName]: [llength $offsets] rectangle patches in the wire, $patches decoded"
+    }
     $wire detach
     dict set held_wires [$net getName] $wire
   }
