@@ -79,7 +79,7 @@ to the command.
 
 Bench
 eco/eco2_tb.patch and the runs bist_end_triggers and link_reset_bin0 (chained
-behind bist and resets). make eco2-released-bench-fails runs them on release
+behind test_mode and overlap_busy). make eco2-released-bench-fails runs them on release
 1.2's RTL (rtl plus ECO 1) and passes only if both fail.
 
 Link reset check
@@ -88,3 +88,22 @@ every register that samples state which the link reset clears is held in
 that reset from the same cycle, is a single flop, or is listed with its
 reason. make link-reset-released-fails passes only if release 1.2's RTL fails
 it on the bin count and the write capture.
+
+ECO 2: layout side (flow/eco2.mk, on ECO 1's final database)
+The stage is flow/eco_patch.tcl, shared with ECO 1: the patch from
+scripts/eco_cones.py, start cells locked, the new gates placed beside their
+loads, repair of the paths through the patch, and a route of the changed nets
+only while every other net is held as special wiring (its segments, vias and
+rectangle patches). ECO2_RELEASE names the held nets that the router reported
+at the new pins on release 1.2's database, which are routed with the patch.
+flow/eco_check.tcl then checks every rerouted net's area on the written
+database in a session of its own and removes the database on a marker.
+
+Make targets (make ...)
+eco2-cones          patch.tcl and the cone report in build/eco2/backend
+eco2-route          the stage and its check (build/eco2/backend/final.odb)
+eco2-finish         stream, seal ring and metal fill (final.gds)
+eco2-patch-paths    paths through the patch, each mode and corner on the ECO's parasitics
+eco2-timing-start   timing of the start database, each mode at slow and fast
+eco2-timing         the same on the ECO database
+signoff-eco2        all of the above, the command at hodonin_roc_eco2 and the own checks

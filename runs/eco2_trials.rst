@@ -182,13 +182,53 @@ it finds none on the 8 rerouted nets.
      - 3 Metal2 spacing violations left by the router after 20 passes
        (outcome below)
 
-Each net released to clear a marker is routed anew and meets another held
-wire. ECO 2 is therefore not yet routed clean on release 1.2's database, and
-no release carries it. Two ways remain to be tried: moving the new gates'
-outputs to the inputs of the existing buffers that feed only the mended pins,
-which leaves 2 to 3 pins per new net instead of 11 pins on 4 nets and keeps
-the buffer tree, and releasing the held nets in a window around every pin
-that the patch moves, not only around the new cells.
+Each net released to clear a marker was routed anew and met another held
+wire.
+
+Cause and the sixth attempt
+---------------------------
+
+No existing buffer of ``bist_finished`` feeds only mended pins: each of the
+three buffered nets that carry the mended pins also feeds pins that keep
+``bist_finished`` (``_54754_``, ``_64483_``, ``_64485_``, ``_64487_`` and a
+further buffer), so moving the gates' outputs up the buffer tree would move as
+many pins back. That way was left.
+
+The third attempt's miss reads, in the DEF that the command wrote, between the
+rerouted ``_04028_`` (Metal2 ending at y 1902.70 um) and a rectangle patch of
+the held ``net15981``, ``Metal2 ( 1053120 1903440 ) RECT ( -100 -570 100 0 )``,
+a minimum-area fill that the router had added under its via to
+``place15982``. The stage copies each held wire into special wiring for the
+route by walking the wire's paths, and that walk returns segments and vias
+but no rectangle patches: the router and its checker never saw them. The
+stage now adds each patch from the wire's raw entries (offsets) and its
+decoder (point and layer), and stops if the two counts differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - sixth: the fourth attempt's gates (nand2 twice and an and2), with only
+       the three nets that the router names at new pins released
+       (``entries[247]``, ``net17519``, ``_21769_``) and the patches held
+     - 0 router markers; ``flow/eco_check.tcl``: 17 rerouted nets, 0 markers
+       on them (25 among held nets alone); 3 cells added, 0 removed; 265 s
+       at 3 threads (``build/eco2d``, 2026-12-27)
+   * - ECO 1 rebuilt with the same change (``build/eco1r``)
+     - the same DEF as before, but for its date: 8 nets rerouted, 0 markers
+
+On the sixth attempt's layout the command ran ``--only
+routing,frozen,goals,electrical`` at 4 jobs (``build/eco2d/signoff_part``):
+routing passed (6 of 6), frozen passed (8 of 8), electrical was open on the
+bond pads' board pins of the ``tool:`` row alone (15 of 19, fanout met), and
+the five goals of the patch passed, while the four goals that rest on figures
+of checks outside the run (bench, die area) could not be judged and made
+``goals`` an error, as a partial run must.
+Then ``--only drc,antenna`` on the sixth attempt's sealed and filled GDS
+(``build/eco2d/signoff_drc``, 4 jobs beside other runs): drc passed (3 of 3,
+4,177 s) and antenna passed (1 of 1). The stage of this attempt is the one
+that release 1.3's run repeats from a clean checkout.
 
 Picture and excerpts
 --------------------
@@ -198,5 +238,6 @@ attempt's DEF and log) shows the 61 um window around the two new cells
 (yellow) and the rerouted nets by layer; the reset nets, whose pins lie
 elsewhere, have no wire in the window. Excerpts in ``runs/eco2_trials/``:
 the third attempt's command summary, its paths through the patch, the cone
-report of the fourth, the markers of the fourth and fifth, and the link reset
-check on release 1.2's RTL.
+report of the fourth, the markers of the fourth and fifth, the link reset
+check on release 1.2's RTL, and the sixth attempt's two partial command runs
+(``command_sixth_attempt.txt``).
