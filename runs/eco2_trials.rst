@@ -233,10 +233,9 @@ that release 1.3's run repeats from a clean checkout.
 Picture and excerpts
 --------------------
 
-``runs/eco2_layout.png`` (``make runs/eco2_layout.png``, drawn from the third
-attempt's DEF and log) shows the 61 um window around the two new cells
-(yellow) and the rerouted nets by layer; the reset nets, whose pins lie
-elsewhere, have no wire in the window. Excerpts in ``runs/eco2_trials/``:
+``runs/eco2_layout.png`` is now drawn from release 1.3's run
+(``runs/eco2.rst``); the third attempt's picture, a 61 um window around its
+two new cells, is in the history at commit 8361b36. Excerpts in ``runs/eco2_trials/``:
 the third attempt's command summary, its paths through the patch, the cone
 report of the fourth, the markers of the fourth and fifth, the link reset
 check on release 1.2's RTL, and the sixth attempt's two partial command runs

@@ -125,3 +125,21 @@ reports. Figures before the clock tree use ideal clocks.
      - 1 (M2.b, Metal2 spacing to a held net)
      - 783,369 and 2 cells added, 0 removed
      - ``eco2_trials.rst``
+   * - ECO 2 trials, sixth stage attempt (``build/eco2d``)
+     - GDS, sealed and filled (ECO level)
+     - not read in this attempt
+     - not read
+     - not read
+     - 0
+     - 0 (partial command runs: routing and drc)
+     - 3 cells added, 0 removed
+     - ``eco2_trials.rst``
+   * - release 1.3 (frozen design, ECO 1 and ECO 2)
+     - GDS, sealed and filled, at the frozen and ECO 2 levels
+     - +0.554 (func), +0.524 (shift), both levels
+     - 0
+     - +0.065 (func, fast), +0.049 (shift, slow; +0.038 with ECO 2)
+     - 0
+     - 0 counted at both levels
+     - 783,345 (frozen), 783,376 (ECO 2: 3 cells added on ECO 1's 783,353)
+     - ``release_1_3.rst``, ``eco2.rst``

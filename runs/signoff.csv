@@ -39,3 +39,23 @@ hodonin_roc_eco1,synth_cells,39905
 hodonin_roc_eco1,timed_endpoints,32476
 hodonin_roc_eco1,trigger_cycles_over_plan,0
 hodonin_roc_eco1,wire_length_um,3.00666e+06
+hodonin_roc_eco2,bench_cycles,9371
+hodonin_roc_eco2,bench_lanes,32
+hodonin_roc_eco2,bench_sustained_end_ns,72392
+hodonin_roc_eco2,bench_sustained_start_ns,23539
+hodonin_roc_eco2,bench_trigger_cycles,100
+hodonin_roc_eco2,bench_trigger_latency_cycles,13
+hodonin_roc_eco2,cell_area_um2,783376
+hodonin_roc_eco2,core_area_um2,5.14382e+06
+hodonin_roc_eco2,die_area_um2,9.04806e+06
+hodonin_roc_eco2,excepted_endpoints,7038
+hodonin_roc_eco2,exceptions,10
+hodonin_roc_eco2,hold_slack_ns,0.037968
+hodonin_roc_eco2,max_delays_ns,10
+hodonin_roc_eco2,period_ns,10
+hodonin_roc_eco2,power_mw,125.837
+hodonin_roc_eco2,setup_slack_ns,0.524377
+hodonin_roc_eco2,synth_cells,39914
+hodonin_roc_eco2,timed_endpoints,32476
+hodonin_roc_eco2,trigger_cycles_over_plan,0
+hodonin_roc_eco2,wire_length_um,3.00704e+06

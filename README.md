@@ -16,15 +16,31 @@ macros on a 3008 um die, and runs at 100 MHz.
 Each release is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
 its commit with an empty `build/`, on 6 threads for the back end, with no
 restart (the command on 12 jobs up to release 1.1; 8 for the frozen design and
-6 for the ECO level, side by side, in release 1.2).
+6 for the ECO level, side by side, in release 1.2; 6 and 8 in release 1.3).
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
+| 1.3 | 10c2f8b | `runs/release_1_3.rst`, `runs/eco2.rst` | `hodonin_roc` and `hodonin_roc_eco2`: SIGNOFF OPEN, 27 and 28 checks passed, every own check passing | at both levels the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
 | 1.2 | 7e1ae3a | `runs/release_1_2.rst`, `runs/eco1.rst` | `hodonin_roc` and `hodonin_roc_eco1`: SIGNOFF OPEN, 27 and 28 checks passed, every own check passing | at both levels the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
 | 1.1 | 9affc8f | `runs/release_1_1.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the bond pads' board-pin slew (`tool:`), mutants 25 of 30 |
 | 1.0 | eba0fc3 (layout built at 456e655) | `runs/third_release.rst` | SIGNOFF OPEN, 26 checks passed, every own check passing | the same two items, and the four that release 1.1 closed |
 
-**Release 1.2** is the current release. It is functional ECO 1 on the
+**Release 1.3** is the current release. It is functional ECO 2 on release
+1.2's routed database (Interface and Specification, the rows marked "changed
+by ECO 2"): a trigger accepted in the cycle in which a BIST ends is flagged
+`unwritten`, and the core side of the link-side crossings is held in reset
+from the cycle of a link reset request, so a link reset no longer writes a bin
+of zeros at address 0; the bin count's load register is reset with the count.
+The frozen design and ECO 1 rebuild release 1.2's layout in the same run; the
+patch (`eco/eco2_rtl.patch`) adds 3 cells, removes, resizes and moves none
+and reroutes 17 nets, and level `hodonin_roc_eco2` is signed off as far as
+the frozen design, with the same two items open. Both new runs fail on
+release 1.2's RTL and pass on the patched RTL and, in gate simulation, on the
+ECO netlist, and the link reset check fails on release 1.2's RTL and passes
+on the patched RTL. Commits after 10c2f8b change only records, the README and
+the trial record.
+
+**Release 1.2** is functional ECO 1 on the
 routed database of the frozen design: a read frame cut after its 8th and
 before its 16th `spi_sclk` edge no longer makes the next read return 0
 (Interface, SPI, the rows marked "changed by ECO 1"). The frozen RTL,
@@ -33,8 +49,7 @@ same run; the patch (`eco/`) adds 2 cells, removes 1, moves none and
 reroutes 9 nets, and level `hodonin_roc_eco1` is signed off as far as the
 frozen design, with the same two items open. The cut-frame run fails on the
 frozen RTL and passes on the patched RTL and, in gate simulation, on the ECO
-netlist, with BIST, the workload and every other run of the bench. Commits after 7e1ae3a change only records,
-the README and the text of `signoff/pending`.
+netlist, with BIST, the workload and every other run of the bench.
 
 **Release 1.1** closes four items of release 1.0 on the same outline, RTL and flow: the power,
 static drop and current density now rest on the sustained phase of the
@@ -68,15 +83,16 @@ SIGNOFF FAIL on the shift-mode port skew. `runs/runs.rst` lists every run.
 
 ## Targets and results
 
-All figures are from release 1.2 (`runs/release_1_2.rst`, commit 7e1ae3a), in
-which the frozen design rebuilt to release 1.1's figures and the ECO level
-read the same figures to the digits shown; `runs/signoff.csv` is that run's
+All figures are from release 1.3 (`runs/release_1_3.rst`, commit 10c2f8b), in
+which the frozen design rebuilt to release 1.2's figures and the ECO 2 level
+read the same figures to the digits shown but one, `shift` hold at slow,
++0.038 ns against +0.049 ns (`runs/eco2.rst`); `runs/signoff.csv` is the
 record of both levels.
 
 | Target | Required | Measured |
 |---|---|---|
 | core clock at slow, 5% OCV, 0.3 ns uncertainty | 10 ns | func setup slack +0.554 ns at slow (+2.470 typical, +3.541 fast) |
-| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.145, +0.135, +0.065 ns; shift +0.049, +0.136, +0.065 ns |
+| hold at slow, typical and fast, 50 ps uncertainty | no negative slack | func +0.145, +0.135, +0.065 ns; shift +0.049, +0.136, +0.065 ns (+0.038 ns at slow with ECO 2) |
 | scan shift at 25 MHz | no negative slack | setup +0.524 ns at slow (`spi_miso` to the tester) |
 | SPI inputs, 40 ns after the falling edge | no negative slack | setup +7.502 ns, recovery +6.809 ns at slow; removal +0.265 ns at fast |
 | die and core, frozen outline | 9.00 to 9.05 mm2 | 3008 um die (9.048 mm2), 2268 um core |
@@ -115,15 +131,16 @@ found and not fixed:
   which a BIST ends is not flagged `unwritten` and carries the test's
   background, and a link reset whose request meets the word-ready strobe
   writes zeros over bin 0 of every latency macro. ECO 2 (`eco/`,
-  `flow/eco2.mk`, `signoff/hodonin_roc_eco2.toml`) fixes both on ECO 1's
-  database, with the bin count's load register reset with the count; the
-  Interface marks the changed rows. The trigger FIFO's proof assumes that
-  one source asserts both ends of the crossing, which holds only with ECO 2.
-  ECO 2 has been tried on release 1.2's database rebuilt from its sources
-  (`runs/eco2_trials.rst`): its bench runs, the link reset check, the cones
-  and the command's logic, timing and LVS checks pass, but its incremental
-  route still leaves Metal2 spacing misses to held wires, and no release has
-  been made with it, so release 1.2 still carries both faults.
+  `flow/eco2.mk`, `signoff/hodonin_roc_eco2.toml`, trials in
+  `runs/eco2_trials.rst`) fixes both in release 1.3, with the bin count's
+  load register reset with the count; the Interface and Specification mark
+  the changed rows. The trigger FIFO's proof assumes that one source asserts
+  both ends of the crossing, which holds only with ECO 2. No simulation shows
+  the load register's change; the link reset check shows it by structure.
+* In release 1.3 the ECO's rerouted `net16720` runs 318.6 um beside a link
+  clock repeater net and takes 11 ps of `shift` hold margin at slow (+0.038 ns
+  left, `runs/eco2.rst`); the ECO stage does not keep rerouted nets away from
+  held clock nets.
 * The SPI test clock's delay cells are aimed with placement parasitics, which
   put the SPI registers about 0.4 ns later than aimed on the routed layout.
 * A core reset during a BIST stops the derandomizer's read capture for 16
@@ -139,8 +156,10 @@ found and not fixed:
 
 ## Hand-off
 
-`make views` builds the hand-off views of the final layout into `build/views/`,
-and `make signoff` builds them too. None of them is committed.
+`make views` builds the hand-off views of the frozen layout into
+`build/views/` and of release 1.3's layout, the ECO 2 database, into
+`build/eco2/views/`, and `make signoff` builds both sets. The ECO 2 views are
+the ones to hand off with release 1.3. None of them is committed.
 
 | View | File | Use |
 |---|---|---|
@@ -178,18 +197,18 @@ the flow from synthesis to scan stitching, the floorplan check on the
 stitched database (and twice on broken copies, where it must fail), the scan
 shift and four-state simulations with their fault cases,
 `signoff run --early` on the stitched database, and the link reset check on
-the RTL with ECO 2 and on release 1.2's RTL, where it must fail. It took 15
-minutes with an empty `HOME` on a clean clone of commit 49bb71e.
+the RTL with ECO 2 and on release 1.2's RTL, where it must fail. It took 14
+minutes with an empty `HOME` on a clean clone of commit 10c2f8b.
 
 ## Sign-off
 
     make signoff SIGNOFF_ARGS=--record
 
 This builds every result from the committed files, from synthesis to the
-final database and GDS (167 minutes in release 1.2, on 6 threads, with other
-work on the machine during routing), runs
-`signoff run signoff/hodonin_roc.toml` on them (97 minutes on 8 jobs, most of
-it in the DRC decks), and then the project's own checks (24 minutes): the floorplan
+final database and GDS (133 minutes in release 1.3, on 6 threads, with other
+work on the machine until routing), runs
+`signoff run signoff/hodonin_roc.toml` on them (68 minutes on 6 jobs, most of
+it in the DRC decks), and then the project's own checks (14 minutes): the floorplan
 check on the placed and on the final database with its fault cases, the scan
 shift on the stitched and on the final netlist, the four-state simulation,
 the clock trunk and clock slew check, the board-net slew check (which stands
@@ -223,10 +242,13 @@ and own checks. `make views` builds the views of the ECO 2 layout in
 is `build/eco2/signoff.log`, and a failure there fails the target.
 `eco/README.txt` describes the patches and the ECOs' own make targets.
 
-In release 1.2 the whole target took 5 hours 14 minutes: the ECO stage and
-its fill took 34 minutes beside the frozen design's command run, and its own
-command run (96 minutes on 6 jobs) and own checks (17 minutes) ended 50
-minutes after the frozen design's.
+In release 1.3 the whole target took 3 hours 37 minutes: ECO 1's stage and
+ECO 2's stage, fill and paths through the patch took 27 minutes from the
+frozen final database, the first 17 of them while the frozen layout was
+streamed and filled, ECO 2's command run (66 minutes on 8
+jobs) and own checks ran beside the frozen design's command run and ended 8
+minutes after it, and the scan-capture hold checks of both took the last 2
+minutes.
 
 After a run, `make power-report POWER_REPORT_RUN="..."` regenerates
 `doc/power_figures.rst` from its output.
