@@ -120,3 +120,7 @@ Not done in this run
 * The power report (``doc/power_figures.rst``) and the pinout
   (``doc/pinout.rst``) were not regenerated from this run; the ECO changes no
   pad, and the power figure at the workload reads 125.8 mW at both levels.
+* The ECO 2 level's pending row in the release commit said that control
+  mutants 95 and 101 survive; in this run 95 was proved equivalent and 101
+  and 109 survived (18 of 20 caught). A later commit corrects the row's text;
+  the item is open either way.
